@@ -526,6 +526,14 @@ the data pins of all seven SRAMs across the west half. A table write waits out a
 clocks earlier. The constraints give these paths a two-clock multicycle, and an assertion in
 ``tg_set_tables`` checks the rule in every testbench run.
 
+A table read goes the other way. The word of the selected table is registered in ``tg_set_tables`` a
+clock before ``table_done``, and the ``TABLE_DATA`` registers load from that holding register on the
+falling edge of the done clock. The half clock then covers only the wire from the holding register,
+which the placer can put near ``tg_regs``. Without it the read path ran from the seven read registers
+through the table select into the falling-edge registers in half a clock, and the routed design of run
+10 missed setup by 1.37 ns at slow on it. A table access takes three clocks from its launch to
+``table_done``.
+
 Power grid
 ~~~~~~~~~~
 

@@ -90,7 +90,7 @@ module tg_regs #(
   logic [6:0]  status_flags;
   logic [10:0] table_address;
   logic [1:0]  table_command;
-  logic [1:0]  command_age;
+  logic [2:0]  command_age;
   logic        table_finish;
   logic [15:0] table_data0;
   logic [15:0] table_data1;
@@ -239,9 +239,9 @@ module tg_regs #(
   end
 
   // Table address and command
-  // A done pulse in the two clocks after a command write belongs to the access it replaced, because
-  // tg_set_tables answers two clocks after its launch at the earliest, so such a pulse is ignored
-  assign table_finish = table_done && (command_age == 2'd0);
+  // A done pulse in the three clocks after a command write belongs to the access it replaced, because
+  // tg_set_tables answers three clocks after its launch, so such a pulse is ignored
+  assign table_finish = table_done && (command_age == 3'd0);
 
   always_ff @(posedge tclk or negedge tclk_rst_n) begin
     if (!tclk_rst_n) begin
@@ -253,11 +253,11 @@ module tg_regs #(
       if (write_table_address) begin
         table_address <= write_data[10:0];
       end
-      command_age <= {command_age[0], 1'b0};
+      command_age <= {command_age[1:0], 1'b0};
       if (write_table_command && command_valid) begin
         table_command <= write_data[1:0];
         table_request <= 1'b1;
-        command_age <= 2'b01;
+        command_age <= 3'b001;
       end else if (table_finish) begin
         table_request <= 1'b0;
       end

@@ -32,7 +32,9 @@ module tg_set_tables (
   logic [1:0] select_history;
   logic       table_busy;
   logic       table_second;
+  logic       table_third;
   logic [2:0] done_select;
+  logic [63:0] read_select;
   logic [6:0] table_hit;
   logic [6:0] access;
   logic [6:0] write;
@@ -86,12 +88,14 @@ module tg_set_tables (
     if (!tclk_rst_n) begin
       table_busy <= 1'b0;
       table_second <= 1'b0;
+      table_third <= 1'b0;
       table_done <= 1'b0;
       done_select <= '0;
     end else begin
       table_busy <= table_launch | (table_busy & !table_done);
       table_second <= table_launch;
-      table_done <= table_second;
+      table_third <= table_second;
+      table_done <= table_third;
       if (table_launch) begin
         done_select <= table_select;
       end
@@ -101,15 +105,26 @@ module tg_set_tables (
   // Select the table read data
   always_comb begin
     case (done_select)
-      3'd0: table_read_data = {32'b0, period_word};
-      3'd1: table_read_data = ch0_offset_a_word;
-      3'd2: table_read_data = {32'b0, ch0_offset_b_word};
-      3'd3: table_read_data = {48'b0, ch0_format_word};
-      3'd4: table_read_data = ch1_offset_a_word;
-      3'd5: table_read_data = {32'b0, ch1_offset_b_word};
-      3'd6: table_read_data = {48'b0, ch1_format_word};
-      default: table_read_data = '0;
+      3'd0: read_select = {32'b0, period_word};
+      3'd1: read_select = ch0_offset_a_word;
+      3'd2: read_select = {32'b0, ch0_offset_b_word};
+      3'd3: read_select = {48'b0, ch0_format_word};
+      3'd4: read_select = ch1_offset_a_word;
+      3'd5: read_select = {32'b0, ch1_offset_b_word};
+      3'd6: read_select = {48'b0, ch1_format_word};
+      default: read_select = '0;
     endcase
+  end
+
+  // Hold the read data for the TABLE_DATA registers
+  // The selected word is registered a clock before table_done, so that the falling-edge TABLE_DATA
+  // registers in the register block get half a clock from this register alone, not from the SRAMs.
+  always_ff @(posedge tclk or negedge tclk_rst_n) begin
+    if (!tclk_rst_n) begin
+      table_read_data <= '0;
+    end else if (table_third) begin
+      table_read_data <= read_select;
+    end
   end
 
   // Present the prefetch read data
