@@ -93,6 +93,37 @@ foreach inst $held_insts {
   puts "beas_tg: [$inst getName] hung beside [$best getName], [format %.0f [expr {$best_distance / 1000.0}]] um away"
 }
 
+# Split clock nets over the fanout limit
+# The tree builder left the SPI clock root buffer with 16 sinks against the kit's limit of 8. Each
+# half of the sinks, taken in order across the die, gets its own sg13g2_buf_8, so every sink sees
+# the same added stage.
+set split_index 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
+  set half [expr {([llength $loads] + 1) / 2}]
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [[[lindex $group 0] getInst] getLocation] x y
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clkbuf_split_$split_index -net_name clknet_split_$split_index
+    incr split_index
+  }
+  puts "beas_tg: [$net getName] with [llength $loads] sinks split in two"
+}
+
 global_connect
 
 # Legalize the tree buffers
@@ -106,18 +137,19 @@ estimate_parasitics -placement
 report_corners tree
 
 # Delay the board clock at its root
-# Extraction reads the bclk tree about 0.38 ns earlier than placement estimates do, and without
-# delay the west port registers were clocked at 1.00 ns at slow and 0.42 ns at fast, under the
-# window of 1.1 to 1.7 ns, with vec_stall short of hold at fast. sg13g2_buf_2 cells go in after
-# the clock mux until the estimate comes within 0.05 ns of 1.80 ns, so the whole bclk domain moves
-# together and its own paths keep their skew. Three cells gave 1.75 ns here and 1.29 ns at slow
-# and 0.54 ns at fast once extracted.
+# Extraction reads the bclk tree 0.38 to 0.46 ns earlier than placement estimates do. Without delay
+# the west port registers were clocked at 1.00 ns at slow once extracted, under the window, and
+# vec_stall missed hold at fast. The window's upper edge is set by vec_stall's setup, which with
+# the board driver and the pad's 10 pF load allows about 1.80 ns from the clock source at slow.
+# sg13g2_buf_2 cells (about 0.11 ns each) go in after the clock mux until the estimate comes within
+# 0.05 ns of 1.95 ns, about 1.5 ns once extracted. The whole bclk domain moves together, so its
+# own paths keep their skew.
 set bclk_port_clocks [get_pins u_core.u_vector_rx.*/CLK]
-set bclk_estimate_target 1.80
+set bclk_estimate_target 1.95
 set mux_box [[$block findInst u_core.u_clock_reset.u_bclk_mux.u_cell] getBBox]
 set mux_location [list [expr {[$mux_box xMin] / 1000.0}] [expr {[$mux_box yMin] / 1000.0}]]
 set bclk_delay_count 0
-while {$bclk_delay_count < 8} {
+while {$bclk_delay_count < 12} {
   set arrivals [lmap pin $bclk_port_clocks {get_property $pin arrival_max_rise}]
   set bclk_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "beas_tg: bclk insertion estimate %.3f ns after %d delay buffers" $bclk_mean $bclk_delay_count]
@@ -189,11 +221,28 @@ foreach register [get_cells {u_core.u_regs.table_data0* u_core.u_regs.table_data
 }
 puts "beas_tg: $split_count table data outputs split"
 
+# Delay the data into the bclk synchronizers
+# In shift the bclk flops take tclk through the bclk mux and its root delay, so the FIFO read
+# pointer reached the first synchronizer stages 0.6 ns inside hold at slow with 1.0 ns of bclk
+# delay. Three delay cells (about 0.65 ns each at slow) ahead of each first stage cover the larger
+# root delay set above and stay far inside the 7 ns crossing bound.
+set delay_index 0
+foreach pin [get_pins u_core.u_vector_fifo.g_pointer_sync*.u_read_gray_sync.stage0*/D] {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  foreach step {0 1 2} {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name sync_hold_delay_$delay_index -net_name sync_hold_delay_$delay_index
+    incr delay_index
+  }
+}
+puts "beas_tg: $delay_index hold delay cells ahead of the bclk synchronizers"
+
 # Keep the timing cells through repair
 # global_connect skips cells marked dont_touch, so the new cells are joined to the supplies first.
 global_connect
 foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf_bclk_delay|beat_reset_delay|bist_enable)_} [$inst getName]]} {
+  if {[regexp {^(clkbuf_bclk_delay|beat_reset_delay|bist_enable|sync_hold_delay)_} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

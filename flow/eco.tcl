@@ -22,6 +22,21 @@ foreach corner {slow fast} {
 }
 report_corners extracted
 
+# Pass a clean routed database through
+# The ECO runs only where the extracted wires show a setup or hold miss, an electrical limit broken
+# or an antenna rule broken, because each ECO round reroutes the design's first passes again.
+set setup_worst [sta::worst_slack -max]
+set hold_worst [sta::worst_slack -min]
+set electrical_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set antenna_count [check_antennas]
+puts [format "beas_tg: extracted setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations" \
+  $setup_worst $hold_worst $electrical_count $antenna_count]
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical_count == 0 && $antenna_count == 0} {
+  write_db $::env(BEAS_BUILD)/6_4_eco.odb
+  puts "beas_tg: no ECO needed, routed database written unchanged after [expr {[clock seconds] - $stage_start}] s"
+  exit
+}
+
 # Find the nets that break the antenna rules
 # check_antennas names the nets only in its report, so the report is read back.
 set report $::env(BEAS_BUILD)/6_4_eco_antennas_before.rpt
@@ -39,58 +54,11 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "beas_tg: [llength $violating] nets break the antenna rules"
 
-# Record every cell's master and place
+# Record every cell's master, place and orientation
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-
-# Split clock nets over the fanout limit
-# The tree builder left the SPI clock root buffer with 16 sinks against the kit's limit of 8. Each
-# half of the sinks, taken in order across the die, gets its own sg13g2_buf_8, so every sink sees
-# the same added stage.
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      lappend loads [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
-  set half [expr {([llength $loads] + 1) / 2}]
-  set index 0
-  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-    set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    lassign [[[lindex $group 0] getInst] getLocation] x y
-    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name clkbuf_split_$index -net_name clknet_split_$index
-    incr index
-  }
-  puts "beas_tg: [$net getName] with [llength $loads] sinks split in two"
-}
-
-# Delay the data into the bclk synchronizers
-# In shift the bclk flops take tclk through the bclk mux and its root delay, so the FIFO read
-# pointer reached the first synchronizer stages 0.6 ns inside hold at slow. Two delay cells ahead
-# of each first stage in the bclk domain cover it and stay far inside the 7 ns crossing bound.
-set delay_index 0
-foreach pin [get_pins -quiet u_core.u_vector_fifo.g_pointer_sync*.u_read_gray_sync.stage0*/D] {
-  foreach step {0 1} {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-      -buffer_name sync_hold_delay_$delay_index -net_name sync_hold_delay_$delay_index
-    incr delay_index
-  }
-}
-puts "beas_tg: $delay_index hold delay cells ahead of the bclk synchronizers"
 
 # Repair the residue on the extracted wires
 lift_repair_constants
@@ -141,7 +109,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "beas_tg: $removed decap and fill cells taken out in [llength $windows] windows"
+
+# Legalize only the new and resized cells
+# Cells that the ECO did not touch are held FIRM, because the legalizer otherwise moves and flips
+# routed neighbours whose old wires then short to the new ones.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "beas_tg: [llength $held] cells held in place"
 check_placement -verbose
 
 # Free the nets of every new, resized or moved cell of their wires
@@ -153,7 +138,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list $master {*}[$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list $master {*}[$inst getLocation] [$inst getOrient]]} {
     continue
   }
   incr changed_cells

@@ -72,10 +72,12 @@ report_corners global_route
 
 # Repair slew and capacitance on the routes
 # The margins cover the detours around the SRAMs that extraction sees and the global routes
-# partly miss. The case analysis constants are lifted, as in the clock tree stage, so that the
-# memory test and test mode nets are repaired too.
+# partly miss. An SRAM output that kept the 25% margin here (48 fF at most) read 73 fF once
+# extracted, against its 64 fF limit, so capacitance keeps a 40% margin. The case analysis
+# constants are lifted, as in the clock tree stage, so that the memory test and test mode nets
+# are repaired too.
 lift_repair_constants
-repair_design -slew_margin 20 -cap_margin 25
+repair_design -slew_margin 20 -cap_margin 40
 read_repair_constraints
 global_route -start_incremental
 detailed_placement
@@ -123,14 +125,16 @@ report_corners repaired
 
 # Repair what timing repair left over the limits
 lift_repair_constants
-repair_design -slew_margin 20 -cap_margin 25
+repair_design -slew_margin 20 -cap_margin 40
 read_repair_constraints
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BEAS_BUILD)/6_2_congestion_final.rpt
 
 # Repair antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# A margin of 30% left 15 nets over the ratio once they were routed in detail (worst 308 against
+# 200 on Metal4), so the repair aims at half the limit.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_placement -verbose
 global_connect
 check_antennas -report_file $::env(BEAS_BUILD)/6_2_antennas.rpt

@@ -62,7 +62,7 @@ foreach flop [all_registers -edge_triggered] {
 # Create the clusters with their inputs tied low
 # Gates keep dont_touch so that repair leaves them alone. Flops stay free, because a
 # dont_touch flop stops the clock tree builder.
-set spare_cells {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_sdfrbp_1}
+set spare_cells {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_sdfrbp_1}
 set db [ord::get_db]
 set index 0
 foreach site $sites {

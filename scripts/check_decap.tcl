@@ -62,6 +62,19 @@ foreach blockage [$block getBlockages] {
 puts "check_decap: $decap_count decap cells placed"
 
 # Find the gaps in each row
+# Rows cut by an SRAM share their height with the row beyond it, so each row sees only the spans
+# inside its own extent.
+proc clip {spans low high} {
+  set inside {}
+  foreach span $spans {
+    lassign $span start end
+    if {$end > $low && $start < $high} {
+      lappend inside [list [expr {max($start, $low)}] [expr {min($end, $high)}]]
+    }
+  }
+  return $inside
+}
+
 proc covered {spans start end} {
   foreach span $spans {
     lassign $span low high
@@ -78,9 +91,11 @@ set shown 0
 foreach row $core_rows {
   set row_box [$row getBBox]
   set y [$row_box yMin]
-  set spans [lsort -integer -index 0 [expr {[dict exists $logic $y] ? [dict get $logic $y] : {}}]]
-  set row_decap [expr {[dict exists $decap $y] ? [dict get $decap $y] : {}}]
-  set row_filler [expr {[dict exists $filler $y] ? [dict get $filler $y] : {}}]
+  set row_low [$row_box xMin]
+  set row_high [$row_box xMax]
+  set spans [lsort -integer -index 0 [clip [expr {[dict exists $logic $y] ? [dict get $logic $y] : {}}] $row_low $row_high]]
+  set row_decap [clip [expr {[dict exists $decap $y] ? [dict get $decap $y] : {}}] $row_low $row_high]
+  set row_filler [clip [expr {[dict exists $filler $y] ? [dict get $filler $y] : {}}] $row_low $row_high]
   set cursor [$row_box xMin]
   lappend spans [list [$row_box xMax] [$row_box xMax]]
   foreach span $spans {
@@ -102,7 +117,7 @@ foreach row $core_rows {
   }
 
   # Count sites that nothing covers
-  set all [lsort -integer -index 0 [concat [expr {[dict exists $logic $y] ? [dict get $logic $y] : {}}] $row_decap $row_filler]]
+  set all [lsort -integer -index 0 [concat [lrange $spans 0 end-1] $row_decap $row_filler]]
   set cursor [$row_box xMin]
   foreach span [concat $all [list [list [$row_box xMax] [$row_box xMax]]]] {
     lassign $span low high
