@@ -437,6 +437,11 @@ the tables again. The SRAMs allow no access in the clock before or after their B
 test starts its first access two clocks after ``MBIST_SELECT`` is set, and ``MBIST_START`` written
 earlier waits for that.
 
+The elements are those of March C-, in address order up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
+down (r1, w0) and up (r0). A write of 0 or 1 stores that value in every bit of the word. ``RESET_TCLK``
+stops a running test, and each word that the current element has written then holds the element's new
+value, while every other word keeps the value that it held before that element.
+
 Test mode
 ---------
 

@@ -2022,6 +2022,51 @@ module beas_tg_tb;
     scoreboard.clear_observed();
   endtask
 
+  // Stop a memory test with RESET_TCLK and read the half-tested tables through the functional port
+  // The words that the stopped March element has passed hold one solid background and the words ahead the other,
+  // so along the address the samples change value exactly once. A permuted address on either SRAM port breaks that.
+  task automatic stop_mbist_with_reset();
+    int sample_index [8] = '{0, 63, 64, 127, 128, 191, 192, 255};
+    bit [63:0] ones;
+    bit [63:0] word;
+    bit [63:0] previous;
+    int changes;
+    string words;
+
+    note("memory test stopped by RESET_TCLK");
+    spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
+
+    // Land the reset in the third element (ascending r1 w0) near word 96
+    #(mbist_stop_ns);
+    ev_stop_allowed = 1'b1;
+    spi_write(REG_CTRL, CTRL_RESET_TCLK | CTRL_MBIST_SELECT);
+    wait_reset_bit(CTRL_RESET_TCLK, "RESET_TCLK in the memory test");
+    ev_stop_allowed = 1'b0;
+    forget_shadow();
+    expect_register(REG_MBIST_STATUS, 16'h0000, 16'h01FF, "MBIST_STATUS after RESET_TCLK stopped the test");
+    expect_register(REG_CTRL, CTRL_MBIST_SELECT, 16'h0037, "CTRL after RESET_TCLK in the memory test");
+    spi_write(REG_CTRL, 16'h0000);
+
+    // Sample every table on both sides of each address bit 6 and 7 boundary
+    for (int table_index = 0; table_index < 7; table_index++) begin
+      ones = (table_width(table_index) == 64) ? '1 : (64'd1 << table_width(table_index)) - 64'd1;
+      changes = 0;
+      words = "";
+      foreach (sample_index[sample]) begin
+        table_read(table_index, sample_index[sample], word);
+        check(word == 64'd0 || word == ones, $sformatf("table %0d word %0d reads %016h after the stopped test, not a solid background",
+                                                     table_index, sample_index[sample], word));
+        if (sample > 0 && word != previous)
+          changes++;
+        previous = word;
+        words = {words, (word == 64'd0) ? "0" : "1"};
+      end
+      check(changes == 1, $sformatf("table %0d: words 0, 63, 64, 127, 128, 191, 192 and 255 read %s after the stopped test, not one change of background",
+                                    table_index, words));
+      note($sformatf("table %0d after the stopped test: %s", table_index, words));
+    end
+  endtask
+
   task automatic run_mbist();
     bit [15:0] value;
     bit [63:0] word;
@@ -2066,6 +2111,8 @@ module beas_tg_tb;
     expect_register(REG_TABLE_DATA0, 16'h1234, 16'hFFFF, "TABLE_DATA0 after the held write");
     table_read(3, 8'h42, word);
     check(word == 64'h1234, $sformatf("table 3 set 0x42 reads %016h, the write held under MBIST_SELECT was lost", word));
+
+    stop_mbist_with_reset();
 
     // Reload and run a short pattern
     note("reloading the tables");
@@ -2338,6 +2385,65 @@ module beas_tg_tb;
     scoreboard.clear_observed();
   endtask
 
+  // Pulse rst_n in test mode inside one low phase of tclk, with channel 1 edges in flight
+  // Test mode takes every reset straight from the pad, so no tclk edge falls inside this reset. The beat launched
+  // by the next rising edge must still be idle, because no edge of the old traffic may survive a chip reset.
+  task automatic reset_pulse_in_test_mode();
+    logic [18:0] launched [2];
+    bit found;
+    int first;
+
+    note("rst_n pulse in test mode with edges in flight");
+    chip_reset();
+    for (int index = 0; index < 12; index++)
+      offer.push_back(vector(SET_RESTART, index % 2, 2 + index % 2));
+    wait_offer_empty();
+
+    // The bus and the slot checks do not hold in test mode, where scan-out takes the low bits
+    stall_watch = 1'b0;
+    ev_watch = 1'b0;
+    test_mode = 1'b1;
+    wait_tclk(4);
+
+    // Find a beat with a channel 1 edge whose stage is not reloaded at the next falling edge
+    found = 1'b0;
+    for (int clock = 0; clock < 200 && !found; clock++) begin
+      @(posedge tclk);
+      #0.5;
+      launched[0] = ev0_data;
+      launched[1] = ev1_data;
+      @(negedge tclk);
+      #0.5;
+      found = launched[1][18:2] !== BEAT_IDLE[18:2] && ev1_clk === 1'b0;
+    end
+    check(found, "no channel 1 beat with an edge in test mode");
+
+    // Reset between the falling and the rising edge, then look at the first beat
+    if (found) begin
+      #1.0;
+      rst_n = 1'b0;
+      #1.0;
+      rst_n = 1'b1;
+      @(posedge tclk);
+      #0.5;
+      check(ev0_data[18:2] === BEAT_IDLE[18:2] && ev1_data[18:2] === BEAT_IDLE[18:2],
+            $sformatf("first beats after an rst_n pulse in test mode: %05h/%05h, before it %05h/%05h", ev0_data, ev1_data,
+                      launched[0], launched[1]));
+    end
+
+    // Return to functional mode through rst_n and run a short pattern
+    test_mode = 1'b0;
+    chip_reset();
+    stall_watch = 1'b1;
+    ev_watch = 1'b1;
+    scoreboard.clear_observed();
+    first = captured.size();
+    for (int index = 0; index < 6; index++)
+      offer.push_back(vector(SET_RESTART, index % 2, 2 + index % 2));
+    wait_pattern_done(first);
+    expect_stream("pattern after test mode", first, captured.size());
+  endtask
+
   task automatic run_resets();
     timing_set_t set;
     int old_first;
@@ -2454,6 +2560,8 @@ module beas_tg_tb;
     end
     bclk_half = bclk_period / 2.0;
     wait_bclk(2);
+
+    reset_pulse_in_test_mode();
   endtask
 
   // Run selection
@@ -2462,6 +2570,7 @@ module beas_tg_tb;
   int underrun_vectors = 200;
   int random_vectors = 600;
   realtime watchdog_ns = 2000000.0;
+  realtime mbist_stop_ns = 5700.0;
 
   initial begin
     real period_ns;
