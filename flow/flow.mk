@@ -66,7 +66,7 @@ $(BEAS_BUILD)/5_place.odb: $(BEAS_BUILD)/5_1_global.odb $(BEAS_BUILD)/5_place.in
 	  -rd png_file=$(BEAS_BUILD)/5_place.png
 
 # Scan stitching, clock trees and routing
-.PHONY: scan_stitch cts global_route route eco final gds
+.PHONY: scan_stitch cts global_route route eco final gds views
 scan_stitch: $(BEAS_BUILD)/5_2_scan.odb
 cts: $(BEAS_BUILD)/6_1_cts.odb
 global_route: $(BEAS_BUILD)/6_2_global_route.odb
@@ -74,6 +74,7 @@ route: $(BEAS_BUILD)/6_3_route.odb
 eco: $(BEAS_BUILD)/6_4_eco.odb
 final: $(BEAS_BUILD)/6_final.odb
 gds: $(BEAS_BUILD)/6_final.gds
+views: $(BEAS_BUILD)/views/beas_tg_fast.lib
 
 $(BEAS_BUILD)/5_2_scan.inputs: FORCE
 	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/scan_stitch.tcl $(BEAS_FLOW_DIR)/open.tcl
@@ -162,3 +163,13 @@ $(BEAS_BUILD)/6_final.gds: $(BEAS_BUILD)/6_final.odb $(BEAS_BUILD)/6_final_gds.i
 	set -o pipefail; PDK=ihp-sg13g2 KLAYOUT_PATH=$(BEAS_KIT)/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -r $(BEAS_KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ $(BEAS_BUILD)/6_1_sealed.gds \
 	  2>&1 | tee $(BEAS_BUILD)/logs/6_gds_fill.log
+
+# Hand-off views: netlist, abstract LEF, SDC, and SPEF and Liberty at each corner
+$(BEAS_BUILD)/views.inputs: FORCE
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/views.tcl
+
+$(BEAS_BUILD)/views/beas_tg_fast.lib: $(BEAS_BUILD)/6_final.odb $(BEAS_BUILD)/views.inputs
+	for corner in slow fast; do \
+	  BEAS_CORNER=$$corner openroad -threads $(BEAS_THREADS) -no_init -exit $(BEAS_FLOW_DIR)/views.tcl \
+	  > $(BEAS_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
