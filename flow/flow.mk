@@ -119,7 +119,7 @@ $(BEAS_BUILD)/6_3_route.odb: $(BEAS_BUILD)/6_2_global_route.odb $(BEAS_BUILD)/6_
 # Extract the routed layout in its own session, because extraction reorders the wires that
 # the ECO's detailed route reads.
 $(BEAS_BUILD)/6_4_eco.odb: $(BEAS_BUILD)/6_3_route.odb $(BEAS_BUILD)/6_4_eco.inputs
-	set -o pipefail; BEAS_ECO_EXTRACT=1 $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco_extract.log
+	set -o pipefail; export BEAS_ECO_EXTRACT=1; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco_extract.log
 	set -o pipefail; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco.log
 
 $(BEAS_BUILD)/6_final.odb: $(BEAS_BUILD)/6_4_eco.odb $(BEAS_BUILD)/6_final.inputs
