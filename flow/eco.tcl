@@ -27,7 +27,17 @@ report_corners extracted
 # or an antenna rule broken, because each ECO round reroutes the design's first passes again.
 set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
-set electrical_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+# The output pads' own limits lie below the board load and are left out, as sign-off does.
+set electrical_report $::env(BEAS_BUILD)/6_4_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical_report
+set electrical_count 0
+set channel [open $electrical_report]
+while {[gets $channel line] >= 0} {
+  if {[string match *VIOLATED* $line] && ![string match u_pad_* [string trim $line]]} {
+    incr electrical_count
+  }
+}
+close $channel
 set antenna_count [check_antennas]
 puts [format "beas_tg: extracted setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations" \
   $setup_worst $hold_worst $electrical_count $antenna_count]
@@ -61,11 +71,25 @@ foreach inst [$block getInsts] {
 }
 
 # Repair the residue on the extracted wires
+# Sign-off's slow corner takes the extraction rules' capacitance times 1.12, which this session
+# does not, so setup keeps 0.25 ns and slew and capacitance 30% in hand.
 lift_repair_constants
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 read_repair_constraints
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 2
+report_corners repaired
+
+# Repair hold in shift
+# Shift puts the bclk and SPI flops on tclk through their muxes, so the first stages of the bclk
+# synchronizers and the SPI send register take data from tclk flops with the bclk and SPI root
+# delays inside their hold time. The shift constraints are read for this repair alone.
+set ::clock_tree_built 1
+read_sdc [file dirname $::env(BEAS_SDC)]/beas_tg_shift.sdc
+report_corners shift
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -max_buffer_percent 2
+report_corners shift_repaired
+read_repair_constraints
 report_corners repaired
 
 # Clear room beside the new and resized cells and the antenna gates
