@@ -2,14 +2,16 @@
 
 set stage_input 6_3_route.odb
 source [file dirname [info script]]/corners.tcl
-read_repair_constraints
+set step [expr {[info exists ::env(BEAS_ECO_STEP)] ? $::env(BEAS_ECO_STEP) : "repair"}]
+set spef $::env(BEAS_BUILD)/6_3_route.spef
+set shift_list $::env(BEAS_BUILD)/6_4_shift_hold.txt
+set shift_hold_margin 0.15
 
 # Extract the routed wires in a session of their own
 # Extraction reorders the wires of the database it runs on, and the detailed router then stops on
-# them (DRT-1010, non-orthogonal wire). The make rule runs this script once with BEAS_ECO_EXTRACT
-# set, to write the SPEF only, and once more for the ECO.
-set spef $::env(BEAS_BUILD)/6_3_route.spef
-if {[info exists ::env(BEAS_ECO_EXTRACT)]} {
+# them (DRT-1010, non-orthogonal wire). The make rule runs this script once for the SPEF, once
+# with the shift constraints to list shift-mode hold misses, and once more for the ECO.
+if {$step eq "extract"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   write_spef $spef
   puts "beas_tg: wrote $spef after [expr {[clock seconds] - $stage_start}] s"
@@ -20,6 +22,42 @@ if {[info exists ::env(BEAS_ECO_EXTRACT)]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# List the hold misses of shift
+# Shift puts the bclk and SPI flops on tclk through their muxes, so the first stages of the bclk
+# synchronizers and the SPI send register take data from tclk flops with the bclk and SPI root
+# delays inside their hold time. This session reads the shift constraints alone, since read_sdc
+# adds to the constraints already read, and writes each endpoint that misses hold at either
+# corner with its slack at both.
+if {$step eq "shift"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(BEAS_SDC)
+  report_corners shift
+  # Paths of one search are read out before the next search, which frees them.
+  set slacks [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 1.0 -group_path_count 5000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        dict set slacks [get_full_name $pin] $corner [get_property $path slack]
+      }
+    }
+  }
+  set channel [open $shift_list w]
+  set listed 0
+  dict for {name corners} $slacks {
+    set slow [expr {[dict exists $corners slow] ? [dict get $corners slow] : 1.0}]
+    set fast [expr {[dict exists $corners fast] ? [dict get $corners fast] : 1.0}]
+    if {min($slow, $fast) < 0.0} {
+      puts $channel [format "%s %.3f %.3f" $name $slow $fast]
+      incr listed
+    }
+  }
+  close $channel
+  puts "beas_tg: $listed shift endpoints that miss hold listed in $shift_list"
+  exit
+}
+read_repair_constraints
 report_corners extracted
 
 # Pass a clean routed database through
@@ -41,7 +79,14 @@ close $channel
 set antenna_count [check_antennas]
 puts [format "beas_tg: extracted setup %.3f ns, hold %.3f ns, %d electrical and %d antenna violations" \
   $setup_worst $hold_worst $electrical_count $antenna_count]
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical_count == 0 && $antenna_count == 0} {
+set shift_pins {}
+set channel [open $shift_list]
+while {[gets $channel line] >= 0} {
+  lappend shift_pins $line
+}
+close $channel
+puts "beas_tg: [llength $shift_pins] shift-mode hold endpoints to delay"
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $electrical_count == 0 && $antenna_count == 0 && [llength $shift_pins] == 0} {
   write_db $::env(BEAS_BUILD)/6_4_eco.odb
   puts "beas_tg: no ECO needed, routed database written unchanged after [expr {[clock seconds] - $stage_start}] s"
   exit
@@ -64,6 +109,16 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "beas_tg: [llength $violating] nets break the antenna rules"
 
+# Open an incremental global route
+# The router's incremental mode has to see the database before any edit, so that it reroutes
+# the nets that the edits touch and keeps the guides of the rest.
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal1-Metal5 0.3
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+
 # Record every cell's master, place and orientation
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -80,22 +135,69 @@ repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 10 -skip_buf
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 2
 report_corners repaired
 
-# Repair hold in shift
-# Shift puts the bclk and SPI flops on tclk through their muxes, so the first stages of the bclk
-# synchronizers and the SPI send register take data from tclk flops with the bclk and SPI root
-# delays inside their hold time. The shift constraints are read for this repair alone.
-set ::clock_tree_built 1
-read_sdc [file dirname $::env(BEAS_SDC)]/beas_tg_shift.sdc
-report_corners shift
-repair_timing -hold -hold_margin 0.15 -setup_margin 0.0 -max_buffer_percent 2
-report_corners shift_repaired
-read_repair_constraints
-report_corners repaired
+# Delay the clock of SRAMs whose inputs still miss setup
+# The memory test pattern register that synthesis shared between all seven SRAMs drives 256 data
+# pins from a falling edge, and repair left the farthest pins short of setup. Such an SRAM's clock
+# pins get sg13g2_buf_2 cells (about 0.11 ns each at slow) ahead of them, as long as its own read
+# path into the read registers keeps 0.3 ns, so that its inputs reach 0.25 ns of slack. This is
+# useful skew, not an exception, and the later clock only adds to the inputs' hold margin.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set inputs [find_timing_paths -path_delay max -corner slow -to [get_pins $name/A_*] -group_path_count 1]
+  if {[llength $inputs] == 0} {
+    continue
+  }
+  set input_slack [get_property [lindex $inputs 0] slack]
+  set reads [find_timing_paths -path_delay max -corner slow -from [get_pins $name/A_CLK] -group_path_count 1]
+  set read_slack [expr {[llength $reads] ? [get_property [lindex $reads 0] slack] : 10.0}]
+  if {$input_slack >= 0.25} {
+    continue
+  }
+  set count [expr {int(ceil((0.25 - $input_slack) / 0.11))}]
+  set count [expr {min($count, int(floor(($read_slack - 0.3) / 0.11)))}]
+  if {$count <= 0} {
+    puts [format "beas_tg: %s inputs at %.3f ns, read path at %.3f ns, no room to delay its clock" $name $input_slack $read_slack]
+    continue
+  }
+  set box [[$inst findITerm A_CLK] getBBox]
+  set clock_pins [get_pins $name/A_CLK $name/A_BIST_CLK]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -load_pins $clock_pins -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name clkbuf_sram_skew -net_name clknet_sram_skew
+  }
+  puts [format "beas_tg: %d clock buffers ahead of %s, inputs at %.3f ns, read path at %.3f ns" $count $name $input_slack $read_slack]
+}
+
+# Delay the data at the shift-mode hold misses
+# Each listed endpoint gets delay cells ahead of its data pin, enough for the hold margin at both
+# corners (sg13g2_dlygate4sd3_1 gives about 0.55 ns at slow and 0.25 ns at fast). In the
+# functional mode these pins are synchronizer inputs or the SPI send register, which take data
+# across clocks with several nanoseconds to spare.
+set delay_index 0
+foreach line $shift_pins {
+  lassign $line name slow fast
+  set count [expr {max(1, int(ceil(($shift_hold_margin - $slow) / 0.55)), int(ceil(($shift_hold_margin - $fast) / 0.25)))}]
+  set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name shift_hold_delay_$delay_index -net_name shift_hold_delay_$delay_index
+    incr delay_index
+  }
+}
+puts "beas_tg: $delay_index delay cells at [llength $shift_pins] shift-mode hold endpoints"
+estimate_parasitics -placement
+report_corners delayed
 
 # Clear room beside the new and resized cells and the antenna gates
 # The rows are full of decap and fill that the routes were drawn around, so only the cells within
 # 10 um of each new or resized cell, or of an input on a net that breaks the antenna rules, on its
-# row and the rows on either side, are taken out. filler_placement puts the gaps back afterwards.
+# row and the rows on either side, are taken out.
 set windows {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -137,19 +239,26 @@ puts "beas_tg: $removed decap and fill cells taken out in [llength $windows] win
 # Legalize only the new and resized cells
 # Cells that the ECO did not touch are held FIRM, because the legalizer otherwise moves and flips
 # routed neighbours whose old wires then short to the new ones.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+proc hold_cells {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  return $held
+}
+proc release_cells {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
+set held [hold_cells $before]
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+release_cells $held
 puts "beas_tg: [llength $held] cells held in place"
 check_placement -verbose
 
@@ -176,20 +285,19 @@ foreach inst [$block getInsts] {
 }
 puts "beas_tg: $changed_cells cells new, resized or moved, $freed_nets nets freed of their wires"
 
-# Route the changes and add diodes
-# In a fresh session global_route -end_incremental routes nothing and leaves the changed nets
-# without guides, which the detailed router then skips without a marker. The whole design is
-# routed globally again instead, and the detailed router keeps the wires that are still whole.
-set_routing_layers -signal Metal1-Metal5
-set_global_routing_layer_adjustment Metal1-Metal5 0.3
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 30 -congestion_report_file $::env(BEAS_BUILD)/6_4_eco_congestion.rpt
+# Route the changes globally and add diodes
+global_route -end_incremental -congestion_report_file $::env(BEAS_BUILD)/6_4_eco_congestion.rpt
+set held [hold_cells $before]
 repair_antennas sg13g2_antennanp -iterations 3
-filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+release_cells $held
+# Refill the windows with plain fill
+# The router ran Metal1 across fill cells, and decap put back there shorted those wires in
+# thousands of places, so the windows take fill cells, which carry only the rails.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+
+# Route in detail
 detailed_route -output_drc $::env(BEAS_BUILD)/6_4_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(BEAS_BUILD)/6_4_eco_antennas.rpt
 
@@ -201,6 +309,9 @@ foreach net [$block getNets] {
   }
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
+    if {$unrouted <= 10} {
+      puts "beas_tg: no wires on [$net getName]"
+    }
   }
 }
 if {$unrouted > 0} {

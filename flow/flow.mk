@@ -116,10 +116,13 @@ $(BEAS_BUILD)/6_2_global_route.odb: $(BEAS_BUILD)/6_1_cts.odb $(BEAS_BUILD)/6_2_
 $(BEAS_BUILD)/6_3_route.odb: $(BEAS_BUILD)/6_2_global_route.odb $(BEAS_BUILD)/6_3_route.inputs
 	set -o pipefail; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/detail_route.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_3_route.log
 
-# Extract the routed layout in its own session, because extraction reorders the wires that
-# the ECO's detailed route reads.
+# Extract the routed layout and list the shift-mode hold misses in sessions of their own, because
+# extraction reorders the wires that the ECO's detailed route reads and read_sdc adds to the
+# constraints already read.
 $(BEAS_BUILD)/6_4_eco.odb: $(BEAS_BUILD)/6_3_route.odb $(BEAS_BUILD)/6_4_eco.inputs
-	set -o pipefail; export BEAS_ECO_EXTRACT=1; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco_extract.log
+	set -o pipefail; export BEAS_ECO_STEP=extract; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco_extract.log
+	set -o pipefail; export BEAS_ECO_STEP=shift BEAS_SDC=$(BEAS_ROOT)/constraints/beas_tg_shift.sdc; \
+	  $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco_shift.log
 	set -o pipefail; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco.log
 
 $(BEAS_BUILD)/6_final.odb: $(BEAS_BUILD)/6_4_eco.odb $(BEAS_BUILD)/6_final.inputs

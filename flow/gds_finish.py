@@ -65,13 +65,14 @@ print(f"gds_finish: {fill_count} Activ fill squares")
 # Fill Metal2 to Metal5 in the core
 # The kit's filler keeps 1.5 to 2 um between its squares and finds few spots among the signal
 # wires, which left 800 um windows of the core at 13 to 24% on Metal2 to Metal5 against the 25%
-# minimum (MxFil.h). Squares of 1 um at a 1.8 um pitch go first into every free spot of the core,
-# 0.42 um from any metal of their layer. The SRAMs are kept out below Metal5, because their
-# array cells are empty in the kit's layout. The kit's filler then fills what is left.
+# minimum (MxFil.h). Squares of 1 um at a 1.8 um pitch alone still left eight Metal2 windows over
+# the SRAM columns under it. Squares of 2 um at a 2.6 um pitch go first into the open areas, then
+# squares of 1 um at a 1.8 um pitch into every spot left, each 0.42 um from any metal of its layer
+# (MFil.c). The SRAMs are kept out below Metal5, because their array cells are empty in the kit's
+# layout. The kit's filler then fills what is left.
 METAL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 TRANS = (26, 0)
-METAL_FILL_SIZE = 1.0
-METAL_FILL_PITCH = 1.8
+METAL_FILL_PASSES = ((2.0, 2.6), (1.0, 1.8))
 METAL_KEEPOUT = 0.42
 
 ring = pya.Region()
@@ -95,21 +96,24 @@ def layer_region(number, datatype):
 
 
 trans = layer_region(*TRANS).sized(int(1.0 / dbu))
+keepout = int(METAL_KEEPOUT / dbu)
+area = core.bbox()
 for name, number in METAL_LAYERS.items():
     blocked = layer_region(number, 0) + layer_region(number, 2) + layer_region(number, 22) + layer_region(number, 23)
-    blocked = blocked.sized(int(METAL_KEEPOUT / dbu)) + trans
+    blocked = blocked.sized(keepout) + trans
     if name != "Metal5":
         blocked += macros.sized(int(1.0 / dbu))
-    square = int(METAL_FILL_SIZE / dbu)
-    pitch = int(METAL_FILL_PITCH / dbu)
-    area = core.bbox()
-    squares = pya.Region()
-    for x in range(area.left, area.right - square, pitch):
-        for y in range(area.bottom, area.top - square, pitch):
-            squares.insert(pya.Box(x, y, x + square, y + square))
-    squares = squares.inside(core).not_interacting(blocked)
-    top.shapes(layout.layer(number, 22)).insert(squares)
-    print(f"gds_finish: {squares.count()} {name} fill squares", flush=True)
+    for size, step in METAL_FILL_PASSES:
+        square = int(size / dbu)
+        pitch = int(step / dbu)
+        squares = pya.Region()
+        for x in range(area.left, area.right - square, pitch):
+            for y in range(area.bottom, area.top - square, pitch):
+                squares.insert(pya.Box(x, y, x + square, y + square))
+        squares = squares.inside(core).not_interacting(blocked)
+        top.shapes(layout.layer(number, 22)).insert(squares)
+        blocked += squares.sized(keepout)
+        print(f"gds_finish: {squares.count()} {name} fill squares of {size:g} um", flush=True)
 
 layout.write(output)
 print(f"gds_finish: wrote {output}")
