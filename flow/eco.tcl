@@ -285,11 +285,10 @@ foreach inst [$block getInsts] {
 }
 puts "beas_tg: $changed_cells cells new, resized or moved, $freed_nets nets freed of their wires"
 
-# Route the changes globally and add diodes
+# Route the changes globally
+# Antenna repair is left out here: its diodes joined routed nets whose old wires the detailed
+# router then found broken (DRT-0206), and antennas are checked on the result.
 global_route -end_incremental -congestion_report_file $::env(BEAS_BUILD)/6_4_eco_congestion.rpt
-set held [hold_cells $before]
-repair_antennas sg13g2_antennanp -iterations 3
-release_cells $held
 # Refill the windows with plain fill
 # The router ran Metal1 across fill cells, and decap put back there shorted those wires in
 # thousands of places, so the windows take fill cells, which carry only the rails.
