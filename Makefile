@@ -52,8 +52,10 @@ check-spares: $(BEAS_BUILD)/6_final.odb
 check-decap: $(BEAS_BUILD)/6_final.odb
 	BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb openroad -no_init -exit scripts/check_decap.tcl
 
+# The board-clock tree is judged on sign-off's extracted slow parasitics, which its full run writes.
 check-bclk-insertion: $(BEAS_BUILD)/6_final.odb
-	BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb openroad -no_init -exit scripts/check_bclk_insertion.tcl
+	BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb BEAS_CHECK_SPEF=build/signoff/beas_tg/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -exit scripts/check_bclk_insertion.tcl
 
 check-current-density: $(BEAS_BUILD)/6_final.odb
 	test -d build/signoff/beas_tg/ir || signoff run $(CONFIG) --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/beas_tg

@@ -114,6 +114,7 @@ def main():
     wires = defaultdict(Index)
     vias = defaultdict(Index)
     macros = Index()
+    cell_pins = defaultdict(Index)
     units = None
     with open(shapes_file) as stream:
         for line in stream:
@@ -130,6 +131,8 @@ def main():
                 vias[fields[2]].add(box, int(fields[7]))
             elif fields[0] == "macro":
                 macros.add(box, fields[1])
+            elif fields[0] == "cellpin":
+                cell_pins[fields[2]].add(box, fields[1])
             else:
                 fail(f"unparsed line in {shapes_file}: {line.strip()}")
     say(f"{sum(len(index.items) for index in wires.values())} wire shapes, "
@@ -140,7 +143,9 @@ def main():
     worst = {}
     over = []
     fallback = defaultdict(int)
+    partial = defaultdict(int)
     in_macro = 0
+    in_cell = 0
     via_current = defaultdict(float)
     via_cuts = {}
     via_layer = {}
@@ -179,8 +184,19 @@ def main():
                                 across = min(box[2] - box[0], box[3] - box[1])
                             width = max(width, across)
                     if width == 0.0:
+                        # A segment from a rail to a node just off it (a cell's supply pin or a
+                        # via landing) is carried by the shape under either end
+                        for point in ((x0, y0), (x1, y1)):
+                            for _, box, _ in wires[layer0].at(*point, slack):
+                                width = max(width, min(box[2] - box[0], box[3] - box[1]))
+                        if width > 0.0:
+                            partial[layer0] += 1
+                    if width == 0.0:
                         if any(macros.at(x0, y0, slack)) or any(macros.at(x1, y1, slack)):
                             in_macro += 1
+                            continue
+                        if any(cell_pins[layer0].at(x0, y0, slack)) or any(cell_pins[layer0].at(x1, y1, slack)):
+                            in_cell += 1
                             continue
                         width = widths[layer0]
                         fallback[layer0] += 1
@@ -228,6 +244,10 @@ def main():
     # Report each layer and the verdict
     if in_macro:
         say(f"{in_macro} segments lie in SRAM or pad supply pins and are not judged")
+    if in_cell:
+        say(f"{in_cell} segments lie only in standard cells' own supply pins and are not judged")
+    for layer, count in sorted(partial.items()):
+        say(f"{count} {layer} segments end off their shape and are judged at the shape under one end")
     for layer, count in sorted(fallback.items()):
         unit = "minimum width" if kinds[layer] == "ROUTING" else "one cut"
         say(f"{count} {layer} segments match no supply shape and are judged at the {unit}")

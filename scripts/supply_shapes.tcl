@@ -62,5 +62,44 @@ foreach inst [$block getInsts] {
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
   }
 }
+# Write the standard cells' own supply pin shapes
+# The solver ties each cell's current to a node on the cell's pin, which is the kit's own layout
+# rather than a grid wire. Row cells are only ever placed in R0, MX, MY or R180.
+set pin_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set bottom [$box yMin]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        puts $channel [join [list cellpin [$inst getName] [$layer getName] \
+          [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]] \t]
+        incr pin_count
+      }
+    }
+  }
+}
 close $channel
-puts "supply_shapes: $count wires and vias written to $output"
+puts "supply_shapes: $count wires and vias and $pin_count cell supply pin shapes written to $output"
