@@ -65,15 +65,14 @@ print(f"gds_finish: {fill_count} Activ fill squares")
 # Fill Metal2 to Metal5 in the core
 # The kit's filler keeps 1.5 to 2 um between its squares and finds few spots among the signal
 # wires, which left 800 um windows of the core at 13 to 24% on Metal2 to Metal5 against the 25%
-# minimum (MxFil.h). The SRAMs are kept out below Metal5, because their array cells are empty in
-# the kit's layout, so the windows over the SRAM columns need denser fill around them. Squares of
-# 3 um at a 3.4 um pitch go first within 300 um of an SRAM, then squares of 2 um at a 2.6 um pitch
-# and of 1 um at a 1.8 um pitch into every spot left, each 0.42 um from any metal of its layer
-# (MFil.c). With the 2 um and 1 um passes alone the central window kept 20.1% on Metal2 and 22.0%
-# on Metal3. The kit's filler then fills what is left.
+# minimum (MxFil.h). Squares of 1 um at a 1.8 um pitch alone still left eight Metal2 windows over
+# the SRAM columns under it. Squares of 2 um at a 2.6 um pitch go first into the open areas, then
+# squares of 1 um at a 1.8 um pitch into every spot left, each 0.42 um from any metal of its layer
+# (MFil.c). The SRAMs are kept out below Metal5, because their array cells are empty in the kit's
+# layout. The kit's filler then fills what is left.
 METAL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 TRANS = (26, 0)
-METAL_FILL_PASSES = ((3.0, 3.4, 300.0), (2.0, 2.6, None), (1.0, 1.8, None))
+METAL_FILL_PASSES = ((2.0, 2.6), (1.0, 1.8))
 METAL_KEEPOUT = 0.42
 
 ring = pya.Region()
@@ -104,15 +103,14 @@ for name, number in METAL_LAYERS.items():
     blocked = blocked.sized(keepout) + trans
     if name != "Metal5":
         blocked += macros.sized(int(1.0 / dbu))
-    for size, step, reach in METAL_FILL_PASSES:
+    for size, step in METAL_FILL_PASSES:
         square = int(size / dbu)
         pitch = int(step / dbu)
-        zone = core if reach is None else core & macros.sized(int(reach / dbu))
         squares = pya.Region()
         for x in range(area.left, area.right - square, pitch):
             for y in range(area.bottom, area.top - square, pitch):
                 squares.insert(pya.Box(x, y, x + square, y + square))
-        squares = squares.inside(zone).not_interacting(blocked)
+        squares = squares.inside(core).not_interacting(blocked)
         top.shapes(layout.layer(number, 22)).insert(squares)
         blocked += squares.sized(keepout)
         print(f"gds_finish: {squares.count()} {name} fill squares of {size:g} um", flush=True)
