@@ -21,3 +21,4 @@ removed. Hold, overflow and DRC are judged from the clock tree on and are blank 
    8, "before landing", "trial clock tree and route of run 7's netlist", "routed, ECO", , , , "+0.103 fast (estimated)", 0, 0, , "38,751 logic cells", "`trial route <06-trial-route.rst>`_"
    9, 9ce5556, "scan-in gated by test mode, two-clock table write data", "placement and scan", -0.66, +0.069, -13.04, , , , "942,455", "31,109", "`constraint fixes <07-constraint-fixes.rst>`_"
    10, 43ff851, "final netlist routed, first full sign-off run", "routed, GDS", -1.368, -1.368, -10.61, "+0.074 func fast, -0.597 shift slow", 0, "0 router markers; decks not judged", "599,792 cells, 5.76 mm2 die", "31,107 logic cells", "`routed sign-off <08-routed-signoff.rst>`_"
+   11, bbaa4f2, "table read holding register, routed ECO, rebuilt from a clean checkout", "routed, ECO, GDS", -0.108, -0.108, -0.35, "met in every mode", 0, "0 router markers; 2 density markers", "607,380 um2 cells, 5.76 mm2 die", "31,147 logic cells", "`ECO and second sign-off <09-eco-signoff.rst>`_"

@@ -8,57 +8,63 @@ timing clock, at about 31,000 cells.
 
 ![Layout, coloured by unit](runs/layout.png)
 
-The picture shows the routed design of run 10 (commit 43ff851), with decap and fill left out:
+The picture shows the final routed design of run 11 (commit bbaa4f2), with decap and fill left out:
 channel 1 in red (north), channel 0 in blue (south), the vector front end and SRAM registers in green,
 the control units in orange, the SRAMs in light grey and the pads in purple. Unnamed logic and repair
 buffers are dark grey. runs/place.png shows the placement of run 9.
 
 ## Targets and results
 
-The design is not signed off. The first full `signoff run` on the routed design (run 10) ended in
-SIGNOFF FAIL: 19 checks passed and the rest are listed in signoff/pending with their figures. Its DRC
-and LVS gave no verdict, because the run started before the GDS had been streamed; a separate decks run
-on that GDS passed LVS.
+The design is not signed off. Run 11 rebuilt it from a clean checkout with `make signoff` and ended
+in SIGNOFF FAIL: 21 checks passed, grid, routing and IR passed their items but still carried
+pending rows, record failed on figures that moved since run 10, and antenna, DRC, slack and
+electrical stay open. The items that fail are listed in signoff/pending with their figures, and
+runs/09-eco-signoff.rst records the run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | 43ff851, run 10 (sign-off bench) |
-| First-edge latency, worst of all four bclk phases | at most 20 clocks | 17.86 | 43ff851, run 10 (sign-off bench) |
-| Cells (synthesized, ABC buffers removed) | about 31,000 | 31,107 at HQ_DEPTH 12 | 43ff851, run 10 |
+| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | bbaa4f2, run 11 (sign-off bench) |
+| First-edge latency, worst of all four bclk phases | at most 20 clocks | 17.86 | bbaa4f2, run 11 (sign-off bench) |
+| Cells (synthesized, ABC buffers removed) | about 31,000 | 31,147 at HQ_DEPTH 12 | bbaa4f2, run 11 |
 | tclk setup at slow, placed, register endpoints | WNS no worse than -0.36 ns | +0.069 ns | 9ce5556, run 9 |
-| tclk setup at slow, routed | met | -1.368 ns (37 endpoints, table read data) | 43ff851, run 10 |
-| Hold at fast, routed, func and mbist | met | +0.074 ns func, +0.057 ns mbist | 43ff851, run 10 |
-| Hold in shift, routed | met | -0.597 ns at slow (FIFO pointer synchronizers) | 43ff851, run 10 |
-| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at both corners | 43ff851, run 10 |
-| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 0.995 to 1.005 ns tree, 1.19 ns from the pad | 43ff851, run 10 |
-| Die and core | square, set by the ring | 2.4 mm die, 1.70 mm core | 43ff851, run 10 |
-| Utilization | 52% starting density | 34.3% of the core, placer density 52% | 43ff851, run 10 |
-| Spares | about 1% of instances, every flop within 150 um | 0.74% (292 cells in 73 clusters), farthest flop 136.7 um | 43ff851, run 10 |
-| Power on the workload | (measured for IR) | 100.66 mW, of which pads 39.82 mW | 43ff851, run 10 |
-| Static IR drop at peak power | at most 1.6% | not computed (42 unconnected supply pins) | 43ff851, run 10 |
-| Current density at 125 C | under 70% of the LEF DC limits | not judged | |
-| Decap in row gaps of four sites or more | every gap | 12 of 19,702 gaps empty | 43ff851, run 10 |
-| DRC and LVS of the merged GDS | clean | LVS clean (25 of 25 items); DRC not finished | 43ff851, run 10 (decks run) |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | 43ff851, run 10 |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | 43ff851, run 10 |
+| Setup at slow, routed, func and mbist | met | -0.108 ns (5 endpoints, SPI read-back from TABLE_DATA) | bbaa4f2, run 11 |
+| Hold, routed, every mode at every corner | met | +0.109 ns worst (fast) | bbaa4f2, run 11 |
+| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at both corners | bbaa4f2, run 11 |
+| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.196 to 1.214 ns tree, under 3.5 ns from the pad | bbaa4f2, run 11 |
+| Die and core | square, set by the ring | 2.4 mm die, 1.70 mm core | bbaa4f2, run 11 |
+| Utilization | 52% starting density | 34.5% of the core, placer density 52% | bbaa4f2, run 11 |
+| Spares | about 1% of instances, every flop within 150 um | 1.11% (444 cells in 74 clusters), farthest flop 135.0 um | bbaa4f2, run 11 |
+| Power on the workload | (measured for IR) | 101.04 mW | bbaa4f2, run 11 |
+| Static IR drop at peak power | at most 1.6% | 1.22% (14.6 mV) | bbaa4f2, run 11 |
+| Current density at 125 C | under 70% of the LEF DC limits | 73.6% worst, 99 Metal1 rail segments above 70% | bbaa4f2, run 11 |
+| Decap in row gaps of four sites or more | every gap | 301 of 18,401 gaps hold fill only (ECO windows) | bbaa4f2, run 11 |
+| Antennas | no net over the ratio | 14 nets, worst 220 against 200 | bbaa4f2, run 11 |
+| DRC and LVS of the merged GDS | clean | LVS clean (25 of 25); DRC two density markers (Metal2 20.1%, Metal3 22.0% in the central window) | bbaa4f2, run 11 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | bbaa4f2, run 11 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | bbaa4f2, run 11 |
 
 ## What is closed and what is open
 
 Closed: the specification and its three reviews, the RTL of every unit, the testbench with its
-model (all eleven runs pass), the constraints of the three modes, the flow from synthesis to the GDS,
-scan stitching with its shift simulation, and the project's own checks, each shown failing on a
-damaged input. Passed in the full sign-off run: lock, design, size, structure, equiv, rtl, bench,
-coverage, gatesim, placement, macros, parasitics, corners, clocks, constrained, exceptions, sdc,
-power and goals. Crossings passes once its stale shift entry is removed (checked on the same
-database).
+model (all eleven runs pass), the constraints of the three modes, the flow from synthesis to the GDS
+with a routed ECO stage, scan stitching with its shift simulation, and the project's own checks, each
+shown failing on a damaged input. The RTL is frozen at commit ea87186: the table read path that
+missed by 1.368 ns in run 10 now has a holding register, and no routed miss of run 11 calls for an
+RTL change. Passed in run 11: design, size, structure, placement, equiv, crossings, bench,
+parasitics, corners, lvs, constrained, clocks, exceptions, sdc, rtl, coverage, power, macros, gatesim, mutants and
+goals, with grid, routing and IR passing every item of their own. Of the project's own checks,
+the floorplan check, the scan shift simulation, the four-state reset simulation, the spares and
+the board-clock insertion passed.
 
-Open, each listed with its figure in signoff/pending: setup at slow on the table read path, which
-needs an RTL change, so the RTL is not frozen; hold in shift; slew, capacitance and fanout items;
-15 antenna nets; 42 unconnected supply pins and the IR drop and current density that wait on them;
-the ports' pin layer; DRC of the final GDS; six mutants that no port can observe; the bclk
-insertion window, the spare share and 12 empty decap gaps. The locked cell limit (62,000) is listed
-as misstating the specification's planned size. The constraints time port budgets against the pad
-pins, which is sign-off's default at pads, so they do not use at_mean_arrival.
+Open, each listed with its figure in signoff/pending: setup at slow on five SPI read-back bits,
+SRAM pin slews and one SRAM output's load, 14 antenna nets after the ECO, the metal density of the
+central 800 um window, decap in the ECO's windows, and the current density of the Metal1 rails
+along the core's west edge. The locked cell limit (62,000) is listed as misstating the
+specification's planned size. The constraints time port budgets against
+the pad pins, which is sign-off's default at pads, so they do not use at_mean_arrival. Four mutants
+survive: a dispatch tag bit stuck at 1 (it shows only with a tclk well under 137.5 MHz), the memory
+test clock gate held open, A_BIST_REN high during BIST writes, and every March operation made a
+write (the last two show only on a faulty SRAM).
 
 ## Using the repository
 
@@ -82,6 +88,7 @@ threads.
 | `make check-floorplan` | the floorplan and scan target check |
 | `make scan-shift` | the scan shift simulation through all four chains |
 | `make signoff` | everything to the GDS, the full sign-off run, then each of the project's own checks |
+| `make views` | the hand-off views of the final database: netlist, abstract LEF, SDC, and SPEF and Liberty at slow and fast, in build/beas_tg/views (built from run 11's final database; the two SPEF files are equal, since the kit has one nominal extraction rule file) |
 
 Stages rebuild when the content of their inputs changes, so a fresh checkout over a kept build folder
 redoes only what changed.
