@@ -16,12 +16,7 @@ Table read path
 Run 10 missed setup by 1.368 ns at slow on the half-clock path from the table read result into the
 falling-edge TABLE_DATA registers. tg_set_tables now registers the selected word a clock before
 table_done, and the register block's command age guard covers three clocks. The bench passed 16 of
-16 with the change, and the routed design times it with margin::
-
-    6_final.odb at the slow corner
-    max worst 0.499 ns, total 0.000 ns
-      bclk          0.499  u_core.u_vector_rx.vec_stall$_DFF_PN1_/Q -> vec_stall
-      tclk          0.721  u_core.u_tables.u_ch0_offset_a.u_macro/A_DOUT[32] -> ...read_data[32]$_DFF_PN0_/D
+16 with the change, and no table read path is among the setup misses of run 11.
 
 Routing
 -------
@@ -51,7 +46,7 @@ ECO
 
 The ECO stage extracts the routed wires, lists the shift-mode hold misses in a session with the
 shift constraints alone, and then repairs with margins for sign-off's 1.12 times capacitance at
-slow. Three earlier forms of it failed:
+slow. Two earlier forms of it failed, and the table gives all three:
 
 ======================================================  =========================================
 Form                                                    Result
@@ -73,6 +68,9 @@ The full run on the final GDS::
 
     SIGNOFF FAIL beas_tg (not signed off): 21 passed; failed: grid, routing, ir, record;
     open: antenna, drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check had nothing to compare in the clean checkout, which lies outside the folder that
+holds the locked limits; it passed (2 of 2) in the working checkout's function runs of this session.
 
 ======  ======================  ==============  ==============
 Mode    Corner                  Setup WNS (ns)  Hold WNS (ns)
