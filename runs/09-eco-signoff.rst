@@ -70,7 +70,7 @@ The full run on the final GDS::
     open: antenna, drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check had nothing to compare in the clean checkout, which lies outside the folder that
-holds the locked limits; it passed (2 of 2) in the working checkout's function runs of this session.
+holds the locked limits; it passed (2 of 2) in the function runs of the working checkout.
 
 ======  ======================  ==============  ==============
 Mode    Corner                  Setup WNS (ns)  Hold WNS (ns)
