@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 31,000 cells; the ceiling is twice that
+# planned size about 31,000 cells; cells is the ceiling, twice that, held at ratio 1.0 below
 cells = 62000
 
 [[corner]]
@@ -31,9 +31,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-# 2% of the supply at 1.25 times the measured peak power
 [limits]
+# 2% of the supply at 1.25 times the measured peak power
 ir_drop_pct = 1.6
+# synthesised cells at most the ceiling above
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
@@ -139,3 +141,8 @@ min = 50.0
 [[goal]]
 figure = "bench_first_edge_latency_clocks"
 max = 20
+
+# square die set by the 83-pad ring (2.4 mm side); the 52% core utilization needs less
+[[goal]]
+figure = "die_area_um2"
+max = 5760000
