@@ -96,6 +96,10 @@ module tg_regs #(
   logic [15:0] table_data1;
   logic [15:0] table_data2;
   logic [15:0] table_data3;
+  logic [15:0] table_value0;
+  logic [15:0] table_value1;
+  logic [15:0] table_value2;
+  logic [15:0] table_value3;
   logic        table_load;
   logic [3:0]  table_data_write;
   logic [3:0]  count_amounts [COUNTS];
@@ -311,6 +315,37 @@ module tg_regs #(
     end
   end
 
+  // Keep a rising-edge copy of the table data for SPI read-back
+  // The copy takes the same loads and writes half a clock after the falling-edge registers, so that
+  // the read mux and read_value are timed over a full clock. Reads from the falling-edge registers
+  // were half-clock paths that also paid the slower falling edge of the tclk pad.
+  always_ff @(posedge tclk or negedge tclk_rst_n) begin
+    if (!tclk_rst_n) begin
+      table_value0 <= '0;
+      table_value1 <= '0;
+      table_value2 <= '0;
+      table_value3 <= '0;
+    end else if (table_load) begin
+      table_value0 <= table_read_data[15:0];
+      table_value1 <= table_read_data[31:16];
+      table_value2 <= table_read_data[47:32];
+      table_value3 <= table_read_data[63:48];
+    end else begin
+      if (table_data_write[0]) begin
+        table_value0 <= write_data;
+      end
+      if (table_data_write[1]) begin
+        table_value1 <= write_data;
+      end
+      if (table_data_write[2]) begin
+        table_value2 <= write_data;
+      end
+      if (table_data_write[3]) begin
+        table_value3 <= write_data;
+      end
+    end
+  end
+
   assign table_write_data = {table_data3, table_data2, table_data1, table_data0};
   assign table_data_changing = |table_data_write;
 
@@ -341,10 +376,10 @@ module tg_regs #(
       ADDRESS_MBIST_STATUS: read_mux = {7'd0, mbist_fail, mbist_done, mbist_busy};
       ADDRESS_TABLE_ADDRESS: read_mux = {5'd0, table_address};
       ADDRESS_TABLE_COMMAND: read_mux = {table_request, 13'd0, table_command};
-      ADDRESS_TABLE_DATA0: read_mux = table_data0;
-      ADDRESS_TABLE_DATA1: read_mux = table_data1;
-      ADDRESS_TABLE_DATA2: read_mux = table_data2;
-      ADDRESS_TABLE_DATA3: read_mux = table_data3;
+      ADDRESS_TABLE_DATA0: read_mux = table_value0;
+      ADDRESS_TABLE_DATA1: read_mux = table_value1;
+      ADDRESS_TABLE_DATA2: read_mux = table_value2;
+      ADDRESS_TABLE_DATA3: read_mux = table_value3;
       ADDRESS_VECTOR_COUNT: read_mux = counts[0];
       ADDRESS_UNDERRUN_COUNT: read_mux = counts[1];
       ADDRESS_SKIPPED_COUNT: read_mux = counts[2];

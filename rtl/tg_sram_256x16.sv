@@ -31,7 +31,10 @@ module tg_sram_256x16 (
 
   // Launch the macro inputs on the falling edge, which gives them half a clock of hold at the macro.
   // The select gates each port's enable, so that no functional access reaches the macro at the edge
-  // where A_BIST_EN changes, and each mode times only its own port.
+  // where A_BIST_EN changes, and each mode times only its own port. The registers are kept in every
+  // wrapper, because synthesis otherwise merges the equal address and memory test registers of all
+  // seven SRAMs into one set that drives every macro across the die.
+  (* keep *)
   always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_access <= 1'b0;
