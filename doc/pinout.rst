@@ -1,148 +1,187 @@
 Pinout
 ======
 
-The beas_tg die is 2.4 mm square and carries 83 pads from the IHP SG13G2 I/O library: 63 signal pads and 20 supply pads. Each side holds 21 pad slots of 80 um between two 180 um corner cells. The west side has one unused slot, and every other slot holds a pad. This page gives the order of the pads along each side, which the floorplan script follows exactly.
+The beas_tg die is 2.4 mm square and carries 83 pads from the IHP SG13G2 I/O library: 63 signal pads
+and 20 supply pads. Each side holds 21 pad slots of 80 um between two 180 um corner cells. The west side
+has one unused slot, and every other slot holds a pad. This page gives each pad's cell, its place on the
+die, its direction and its drive.
+
+The positions are read from the final layout of run 11. The ring is placed in the floorplan stage and
+held fixed after it, so every later database carries the same positions. ``make check-floorplan`` holds
+the placed design to the tables below, to 0.01 um.
 
 Ring geometry
 -------------
 
-A pad cell is 80 um wide and 180 um deep, and the corner cell is 180 um square. The 70 um bond pad sits outside the pad cell, and the seal ring takes another 70 um, so the pad row starts 140 um in from the die edge. The die side is therefore
+A pad cell is 80 um wide and 180 um deep, and the corner cell is 180 um square. Each pad cell has a
+70 um bond pad (``bondpad_70x70``) outside it, centred on the cell along the side, and the seal ring
+takes another 70 um. The bond pads therefore lie 70 um to 140 um in from the die edge and the pad cells
+140 um to 320 um. The die side is
 
     2 x (140 + 180) um + 1760 um = 2400 um
 
-where 1760 um is the length of one pad row. The row holds 21 slots of 80 um (1680 um) and up to 40 um of fillers between supply pads, and the remainder is split evenly between the two ends of the row.
+where 1760 um is the length of one pad row. The row holds 21 slots of 80 um (1680 um) and up to 40 um of
+fillers between supply pads, and the remainder is split evenly between the two ends of the row.
 
-The inside edge of the ring lies 320 um from the die edge, which leaves an opening 1760 um square. The core is inset by a further 30 um to make room for the core power ring (two 10 um rails with their offset), and its edges are snapped to the standard-cell site (0.48 um by 3.78 um). The core runs from (349.92, 347.76) um to (2049.6, 2048.76) um, which is 1699.68 um by 1701 um, or 450 rows.
+The inside edge of the ring lies 320 um from the die edge, which leaves an opening 1760 um square. The
+core is inset by a further 30 um to make room for the core power ring (two 10 um rails with their
+offset), and its edges are snapped to the standard-cell site (0.48 um by 3.78 um). The core runs from
+(349.92, 347.76) um to (2049.6, 2048.76) um, which is 1699.68 um by 1701 um, or 450 rows.
 
-No two supply pads abut. Where two supply pads are neighbours, a 10 um gap is left between them and filled with sg13g2_Filler2000. Every gap along a row is a multiple of 5 um, so the 1 um and 2 um fillers are never used.
+No two supply pads abut. Where two supply pads are neighbours, a 10 um gap is left between them and
+filled with ``sg13g2_Filler2000``. Every gap along a row is a multiple of 5 um, so the 1 um and 2 um
+fillers are never used.
+
+Each side's pad cells share one orientation, which turns their pad edge to the die edge, and one centre
+line across the side.
+
+=====  ===========  =================
+Side   Orientation  Pad cell centre
+=====  ===========  =================
+West   MXR90        x = 230
+North  MX           y = 2170
+East   R90          x = 2170
+South  R0           y = 230
+=====  ===========  =================
 
 Pad order
 ---------
 
-In the tables below, the west and east sides run from south to north and the north and south sides from west to east. The centre coordinate is the centre of the pad cell along its side, measured from the die origin at the south-west corner. Supply pads are named by their net. The instance of a signal pad is ``u_pad_<port>`` (with ``_<bit>`` for a bus bit), and the instance of a supply pad is ``u_pad_<net>_<side><n>``.
+In the tables below, the west and east sides run from south to north and the north and south sides
+from west to east. The position (x, y) is the centre of the bond pad in um, measured from the die origin
+at the south-west corner. Along the side it is also the centre of the pad cell. Supply pads are named by
+their net. The instance of a signal pad is ``u_pad_<port>.u_cell`` (with ``_<bit>`` for a bus bit), and
+the instance of a supply pad is ``u_pad_<net>_<side><n>.u_cell``, where n counts that net's pads on the
+side in table order from 0.
 
-The vector bus keeps the order of the previous part on the west side, with ``bclk`` between ``vec_valid`` and ``vec_stall``, so the stall flop and the board clock pad sit next to each other. Each channel's event bus takes 12 pads at the east end of its own side and 8 pads at the matching end of the east side, and the forwarded clock pad (``ev0_clk`` or ``ev1_clk``) stands eleventh of the 20, in the middle of its bus.
+The vector bus keeps the order of the previous part on the west side, with ``bclk`` between
+``vec_valid`` and ``vec_stall``, so the stall flop and the board clock pad sit next to each other. Each
+channel's event bus takes 12 pads at the east end of its own side and 8 pads at the matching end of the
+east side, and the forwarded clock pad (``ev0_clk`` or ``ev1_clk``) stands eleventh of the 20, in the
+middle of its bus.
 
 West side, south to north
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====  ================  =============  ==============================  =======================
-Slot  Pad               Centre y (um)  Cell                            Function
-====  ================  =============  ==============================  =======================
-1     VDD               385            sg13g2_IOPadVdd                 core supply, 1.2 V
-2     IOVSS             475            sg13g2_IOPadIOVss               I/O ground
-3     VSS               565            sg13g2_IOPadVss                 core ground
-4     ``vec_data[0]``   645            sg13g2_IOPadIn                  vector bit 0, scan-in 0
-5     ``vec_data[1]``   725            sg13g2_IOPadIn                  vector bit 1, scan-in 1
-6     ``vec_data[2]``   805            sg13g2_IOPadIn                  vector bit 2, scan-in 2
-7     ``vec_data[3]``   885            sg13g2_IOPadIn                  vector bit 3, scan-in 3
-8     ``vec_data[4]``   965            sg13g2_IOPadIn                  vector bit 4
-9     ``vec_data[5]``   1045           sg13g2_IOPadIn                  vector bit 5
-10    ``vec_data[6]``   1125           sg13g2_IOPadIn                  vector bit 6
-11    ``vec_data[7]``   1205           sg13g2_IOPadIn                  vector bit 7
-12    ``vec_data[8]``   1285           sg13g2_IOPadIn                  vector bit 8
-13    ``vec_data[9]``   1365           sg13g2_IOPadIn                  vector bit 9
-14    ``vec_data[10]``  1445           sg13g2_IOPadIn                  vector bit 10
-15    ``vec_data[11]``  1525           sg13g2_IOPadIn                  vector bit 11
-16    ``vec_valid``     1605           sg13g2_IOPadIn                  vector valid
-17    ``bclk``          1685           sg13g2_IOPadIn                  board clock, 50 MHz
-18    ``vec_stall``     1765           sg13g2_IOPadOut30mA             vector stall
-19    IOVDD             1845           sg13g2_IOPadIOVdd               I/O supply, 3.3 V
-20    VDD               1935           sg13g2_IOPadVdd                 core supply, 1.2 V
-21    (empty)           2015           sg13g2_Filler10000, 4000, 2000  unused slot
-====  ================  =============  ==============================  =======================
+====  ================  ======  =======  ===================  ======  =====  ==================================
+Slot  Pad               x (um)  y (um)   Cell                 Dir     Drive  Function
+====  ================  ======  =======  ===================  ======  =====  ==================================
+1     VDD               105.00  385.00   sg13g2_IOPadVdd      power          core supply, 1.2 V
+2     IOVSS             105.00  475.00   sg13g2_IOPadIOVss    ground         I/O ground
+3     VSS               105.00  565.00   sg13g2_IOPadVss      ground         core ground
+4     ``vec_data[0]``   105.00  645.00   sg13g2_IOPadIn       in             vector bit 0, scan-in 0
+5     ``vec_data[1]``   105.00  725.00   sg13g2_IOPadIn       in             vector bit 1, scan-in 1
+6     ``vec_data[2]``   105.00  805.00   sg13g2_IOPadIn       in             vector bit 2, scan-in 2
+7     ``vec_data[3]``   105.00  885.00   sg13g2_IOPadIn       in             vector bit 3, scan-in 3
+8     ``vec_data[4]``   105.00  965.00   sg13g2_IOPadIn       in             vector bit 4
+9     ``vec_data[5]``   105.00  1045.00  sg13g2_IOPadIn       in             vector bit 5
+10    ``vec_data[6]``   105.00  1125.00  sg13g2_IOPadIn       in             vector bit 6
+11    ``vec_data[7]``   105.00  1205.00  sg13g2_IOPadIn       in             vector bit 7
+12    ``vec_data[8]``   105.00  1285.00  sg13g2_IOPadIn       in             vector bit 8
+13    ``vec_data[9]``   105.00  1365.00  sg13g2_IOPadIn       in             vector bit 9
+14    ``vec_data[10]``  105.00  1445.00  sg13g2_IOPadIn       in             vector bit 10
+15    ``vec_data[11]``  105.00  1525.00  sg13g2_IOPadIn       in             vector bit 11
+16    ``vec_valid``     105.00  1605.00  sg13g2_IOPadIn       in             vector valid
+17    ``bclk``          105.00  1685.00  sg13g2_IOPadIn       in             board clock, 50 MHz
+18    ``vec_stall``     105.00  1765.00  sg13g2_IOPadOut30mA  out     30 mA  vector stall
+19    IOVDD             105.00  1845.00  sg13g2_IOPadIOVdd    power          I/O supply, 3.3 V
+20    VDD               105.00  1935.00  sg13g2_IOPadVdd      power          core supply, 1.2 V
+21    (empty)                            sg13g2_Filler10000                  unused slot, two 50 um I/O fillers
+====  ================  ======  =======  ===================  ======  =====  ==================================
 
 North side, west to east
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-====  ================  =============  ===================  ============================
-Slot  Pad               Centre x (um)  Cell                 Function
-====  ================  =============  ===================  ============================
-1     VSS               385            sg13g2_IOPadVss      core ground
-2     IOVDD             475            sg13g2_IOPadIOVdd    I/O supply, 3.3 V
-3     ``spi_sck``       555            sg13g2_IOPadIn       SPI clock
-4     ``spi_cs_n``      635            sg13g2_IOPadIn       SPI chip select, active low
-5     ``spi_mosi``      715            sg13g2_IOPadIn       SPI data in
-6     ``spi_miso``      795            sg13g2_IOPadOut16mA  SPI data out
-7     VDD               875            sg13g2_IOPadVdd      core supply, 1.2 V
-8     IOVSS             965            sg13g2_IOPadIOVss    I/O ground
-9     VSS               1055           sg13g2_IOPadVss      core ground
-10    ``ev1_data[0]``   1135           sg13g2_IOPadOut16mA  channel 1 slot 0, scan-out 2
-11    ``ev1_data[1]``   1215           sg13g2_IOPadOut16mA  channel 1 slot 0, scan-out 3
-12    ``ev1_data[2]``   1295           sg13g2_IOPadOut16mA  channel 1 slot 0
-13    ``ev1_data[3]``   1375           sg13g2_IOPadOut16mA  channel 1 slot 0
-14    ``ev1_data[4]``   1455           sg13g2_IOPadOut16mA  channel 1 slot 0
-15    ``ev1_data[5]``   1535           sg13g2_IOPadOut16mA  channel 1 slot 0
-16    ``ev1_data[6]``   1615           sg13g2_IOPadOut16mA  channel 1 slot 0
-17    ``ev1_data[7]``   1695           sg13g2_IOPadOut16mA  channel 1 slot 0
-18    ``ev1_data[8]``   1775           sg13g2_IOPadOut16mA  channel 1 slot 0
-19    ``ev1_data[9]``   1855           sg13g2_IOPadOut16mA  channel 1 slot 1
-20    ``ev1_clk``       1935           sg13g2_IOPadOut16mA  channel 1 forwarded clock
-21    ``ev1_data[10]``  2015           sg13g2_IOPadOut16mA  channel 1 slot 1
-====  ================  =============  ===================  ============================
+====  ================  =======  =======  ===================  ======  =====  =======================================
+Slot  Pad               x (um)   y (um)   Cell                 Dir     Drive  Function
+====  ================  =======  =======  ===================  ======  =====  =======================================
+1     VSS               385.00   2295.00  sg13g2_IOPadVss      ground         core ground
+2     IOVDD             475.00   2295.00  sg13g2_IOPadIOVdd    power          I/O supply, 3.3 V
+3     ``spi_sck``       555.00   2295.00  sg13g2_IOPadIn       in             SPI clock
+4     ``spi_cs_n``      635.00   2295.00  sg13g2_IOPadIn       in             SPI chip select, active low
+5     ``spi_mosi``      715.00   2295.00  sg13g2_IOPadIn       in             SPI data in
+6     ``spi_miso``      795.00   2295.00  sg13g2_IOPadOut16mA  out     16 mA  SPI data out
+7     VDD               875.00   2295.00  sg13g2_IOPadVdd      power          core supply, 1.2 V
+8     IOVSS             965.00   2295.00  sg13g2_IOPadIOVss    ground         I/O ground
+9     VSS               1055.00  2295.00  sg13g2_IOPadVss      ground         core ground
+10    ``ev1_data[0]``   1135.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 code bit 0, scan-out 2
+11    ``ev1_data[1]``   1215.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 code bit 1, scan-out 3
+12    ``ev1_data[2]``   1295.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 code bit 2
+13    ``ev1_data[3]``   1375.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 fraction bit 0
+14    ``ev1_data[4]``   1455.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 fraction bit 1
+15    ``ev1_data[5]``   1535.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 fraction bit 2
+16    ``ev1_data[6]``   1615.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 fraction bit 3
+17    ``ev1_data[7]``   1695.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 fraction bit 4
+18    ``ev1_data[8]``   1775.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 0 fraction bit 5
+19    ``ev1_data[9]``   1855.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 code bit 0
+20    ``ev1_clk``       1935.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 forwarded clock
+21    ``ev1_data[10]``  2015.00  2295.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 code bit 1
+====  ================  =======  =======  ===================  ======  =====  =======================================
 
 East side, south to north
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====  ================  =============  ===================  ==================
-Slot  Pad               Centre y (um)  Cell                 Function
-====  ================  =============  ===================  ==================
-1     ``ev0_data[11]``  380            sg13g2_IOPadOut16mA  channel 0 slot 1
-2     ``ev0_data[12]``  460            sg13g2_IOPadOut16mA  channel 0 slot 1
-3     ``ev0_data[13]``  540            sg13g2_IOPadOut16mA  channel 0 slot 1
-4     ``ev0_data[14]``  620            sg13g2_IOPadOut16mA  channel 0 slot 1
-5     ``ev0_data[15]``  700            sg13g2_IOPadOut16mA  channel 0 slot 1
-6     ``ev0_data[16]``  780            sg13g2_IOPadOut16mA  channel 0 slot 1
-7     ``ev0_data[17]``  860            sg13g2_IOPadOut16mA  channel 0 slot 1
-8     ``ev0_data[18]``  940            sg13g2_IOPadOut16mA  channel 0 parity
-9     IOVDD             1020           sg13g2_IOPadIOVdd    I/O supply, 3.3 V
-10    VSS               1110           sg13g2_IOPadVss      core ground
-11    IOVSS             1200           sg13g2_IOPadIOVss    I/O ground
-12    VDD               1290           sg13g2_IOPadVdd      core supply, 1.2 V
-13    IOVDD             1380           sg13g2_IOPadIOVdd    I/O supply, 3.3 V
-14    ``ev1_data[18]``  1460           sg13g2_IOPadOut16mA  channel 1 parity
-15    ``ev1_data[17]``  1540           sg13g2_IOPadOut16mA  channel 1 slot 1
-16    ``ev1_data[16]``  1620           sg13g2_IOPadOut16mA  channel 1 slot 1
-17    ``ev1_data[15]``  1700           sg13g2_IOPadOut16mA  channel 1 slot 1
-18    ``ev1_data[14]``  1780           sg13g2_IOPadOut16mA  channel 1 slot 1
-19    ``ev1_data[13]``  1860           sg13g2_IOPadOut16mA  channel 1 slot 1
-20    ``ev1_data[12]``  1940           sg13g2_IOPadOut16mA  channel 1 slot 1
-21    ``ev1_data[11]``  2020           sg13g2_IOPadOut16mA  channel 1 slot 1
-====  ================  =============  ===================  ==================
+====  ================  =======  =======  ===================  ======  =====  ===============================
+Slot  Pad               x (um)   y (um)   Cell                 Dir     Drive  Function
+====  ================  =======  =======  ===================  ======  =====  ===============================
+1     ``ev0_data[11]``  2295.00  380.00   sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 code bit 2
+2     ``ev0_data[12]``  2295.00  460.00   sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 fraction bit 0
+3     ``ev0_data[13]``  2295.00  540.00   sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 fraction bit 1
+4     ``ev0_data[14]``  2295.00  620.00   sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 fraction bit 2
+5     ``ev0_data[15]``  2295.00  700.00   sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 fraction bit 3
+6     ``ev0_data[16]``  2295.00  780.00   sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 fraction bit 4
+7     ``ev0_data[17]``  2295.00  860.00   sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 fraction bit 5
+8     ``ev0_data[18]``  2295.00  940.00   sg13g2_IOPadOut16mA  out     16 mA  channel 0 odd parity
+9     IOVDD             2295.00  1020.00  sg13g2_IOPadIOVdd    power          I/O supply, 3.3 V
+10    VSS               2295.00  1110.00  sg13g2_IOPadVss      ground         core ground
+11    IOVSS             2295.00  1200.00  sg13g2_IOPadIOVss    ground         I/O ground
+12    VDD               2295.00  1290.00  sg13g2_IOPadVdd      power          core supply, 1.2 V
+13    IOVDD             2295.00  1380.00  sg13g2_IOPadIOVdd    power          I/O supply, 3.3 V
+14    ``ev1_data[18]``  2295.00  1460.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 odd parity
+15    ``ev1_data[17]``  2295.00  1540.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 fraction bit 5
+16    ``ev1_data[16]``  2295.00  1620.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 fraction bit 4
+17    ``ev1_data[15]``  2295.00  1700.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 fraction bit 3
+18    ``ev1_data[14]``  2295.00  1780.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 fraction bit 2
+19    ``ev1_data[13]``  2295.00  1860.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 fraction bit 1
+20    ``ev1_data[12]``  2295.00  1940.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 fraction bit 0
+21    ``ev1_data[11]``  2295.00  2020.00  sg13g2_IOPadOut16mA  out     16 mA  channel 1 slot 1 code bit 2
+====  ================  =======  =======  ===================  ======  =====  ===============================
 
 South side, west to east
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-====  ================  =============  ===================  ============================
-Slot  Pad               Centre x (um)  Cell                 Function
-====  ================  =============  ===================  ============================
-1     IOVSS             385            sg13g2_IOPadIOVss    I/O ground
-2     VDD               475            sg13g2_IOPadVdd      core supply, 1.2 V
-3     ``rst_n``         555            sg13g2_IOPadIn       reset, active low
-4     ``test_mode``     635            sg13g2_IOPadIn       test mode select
-5     ``scan_en``       715            sg13g2_IOPadIn       scan enable
-6     ``tclk``          795            sg13g2_IOPadIn       timing clock, 137.5 MHz
-7     IOVDD             875            sg13g2_IOPadIOVdd    I/O supply, 3.3 V
-8     VSS               965            sg13g2_IOPadVss      core ground
-9     IOVSS             1055           sg13g2_IOPadIOVss    I/O ground
-10    ``ev0_data[0]``   1135           sg13g2_IOPadOut16mA  channel 0 slot 0, scan-out 0
-11    ``ev0_data[1]``   1215           sg13g2_IOPadOut16mA  channel 0 slot 0, scan-out 1
-12    ``ev0_data[2]``   1295           sg13g2_IOPadOut16mA  channel 0 slot 0
-13    ``ev0_data[3]``   1375           sg13g2_IOPadOut16mA  channel 0 slot 0
-14    ``ev0_data[4]``   1455           sg13g2_IOPadOut16mA  channel 0 slot 0
-15    ``ev0_data[5]``   1535           sg13g2_IOPadOut16mA  channel 0 slot 0
-16    ``ev0_data[6]``   1615           sg13g2_IOPadOut16mA  channel 0 slot 0
-17    ``ev0_data[7]``   1695           sg13g2_IOPadOut16mA  channel 0 slot 0
-18    ``ev0_data[8]``   1775           sg13g2_IOPadOut16mA  channel 0 slot 0
-19    ``ev0_data[9]``   1855           sg13g2_IOPadOut16mA  channel 0 slot 1
-20    ``ev0_clk``       1935           sg13g2_IOPadOut16mA  channel 0 forwarded clock
-21    ``ev0_data[10]``  2015           sg13g2_IOPadOut16mA  channel 0 slot 1
-====  ================  =============  ===================  ============================
+====  ================  =======  ======  ===================  ======  =====  =======================================
+Slot  Pad               x (um)   y (um)  Cell                 Dir     Drive  Function
+====  ================  =======  ======  ===================  ======  =====  =======================================
+1     IOVSS             385.00   105.00  sg13g2_IOPadIOVss    ground         I/O ground
+2     VDD               475.00   105.00  sg13g2_IOPadVdd      power          core supply, 1.2 V
+3     ``rst_n``         555.00   105.00  sg13g2_IOPadIn       in             reset, active low
+4     ``test_mode``     635.00   105.00  sg13g2_IOPadIn       in             test mode select
+5     ``scan_en``       715.00   105.00  sg13g2_IOPadIn       in             scan enable
+6     ``tclk``          795.00   105.00  sg13g2_IOPadIn       in             timing clock, 137.5 MHz
+7     IOVDD             875.00   105.00  sg13g2_IOPadIOVdd    power          I/O supply, 3.3 V
+8     VSS               965.00   105.00  sg13g2_IOPadVss      ground         core ground
+9     IOVSS             1055.00  105.00  sg13g2_IOPadIOVss    ground         I/O ground
+10    ``ev0_data[0]``   1135.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 code bit 0, scan-out 0
+11    ``ev0_data[1]``   1215.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 code bit 1, scan-out 1
+12    ``ev0_data[2]``   1295.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 code bit 2
+13    ``ev0_data[3]``   1375.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 fraction bit 0
+14    ``ev0_data[4]``   1455.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 fraction bit 1
+15    ``ev0_data[5]``   1535.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 fraction bit 2
+16    ``ev0_data[6]``   1615.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 fraction bit 3
+17    ``ev0_data[7]``   1695.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 fraction bit 4
+18    ``ev0_data[8]``   1775.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 0 fraction bit 5
+19    ``ev0_data[9]``   1855.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 code bit 0
+20    ``ev0_clk``       1935.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 forwarded clock
+21    ``ev0_data[10]``  2015.00  105.00  sg13g2_IOPadOut16mA  out     16 mA  channel 0 slot 1 code bit 1
+====  ================  =======  ======  ===================  ======  =====  =======================================
 
 Supply pads
 -----------
 
-The 20 supply pads are five each of core VDD, core VSS, IOVDD and IOVSS. The core pads feed the core ring directly. The I/O supplies, and the core supplies of the pad cells, run around the ring through the pad cells by abutment.
+The 20 supply pads are five each of core VDD, core VSS, IOVDD and IOVSS. The core pads feed the core
+ring directly. The I/O supplies, and the core supplies of the pad cells, run around the ring through the
+pad cells by abutment.
 
 =====  ====  =====  ====  =====  =====
 Net    West  North  East  South  Total
@@ -156,4 +195,11 @@ IOVSS  1     1      1     2      5
 Output pads
 -----------
 
-``vec_stall`` uses the 30 mA output pad because it drives 10 pF within the stall budget. The event bus, its forwarded clocks and ``spi_miso`` use the 16 mA output pad. At the slow corner into 5 pF, the 16 mA pad takes about 3.4 ns with 2.1 ns edges, which fits the 4.4 ns left between a beat launch and the forwarded clock edge after the 6.5 ns output budget. The 4 mA pad would take 5.3 ns with edges of 7.2 ns, half the 14.544 ns beat, and the 30 mA pad is no faster at this load. These figures are read from the slow I/O Liberty (sg13g2_io_slow_1p08V_3p0V_125C) at an input slew of 0.17 ns. Note that the Liberty capacitance limit of the output pads (2.1 pF for 16 mA, 2.6 pF for 30 mA) lies below the board loads, so the pad pins must be listed as macro pins in the sign-off configuration.
+``vec_stall`` uses the 30 mA output pad because it drives 10 pF within the stall budget. The event bus,
+its forwarded clocks and ``spi_miso`` use the 16 mA output pad. At the slow corner into 5 pF, the 16 mA
+pad takes about 3.4 ns with 2.1 ns edges, which fits the 4.4 ns left between a beat launch and the
+forwarded clock edge after the 6.5 ns output budget. The 4 mA pad would take 5.3 ns with edges of
+7.2 ns, half the 14.544 ns beat, and the 30 mA pad is no faster at this load. These figures are read from
+the slow I/O Liberty (sg13g2_io_slow_1p08V_3p0V_125C) at an input slew of 0.17 ns. Note that the Liberty
+capacitance limit of the output pads (2.1 pF for 16 mA, 2.6 pF for 30 mA) lies below the board loads, so
+the pad pins must be listed as macro pins in the sign-off configuration.

@@ -134,68 +134,131 @@ if {$intruders == 0} {
   fail "[expr {$intruders - 5}] more cells inside SRAM keep-outs"
 }
 
-# Read the pad order from the pinout
+# Read the ring rows and the pad order from the pinout
 set side ""
 set expected {}
+set empty_slots 0
+set ring_row {}
 foreach line [split [read [open $pinout_file]] "\n"] {
+  if {[regexp {^(West|North|East|South)\s+(R0|R90|MX|MXR90|MY|MYR90|R180|R270)\s+[xy] = ([0-9.]+)\s*$} $line -> side_name orient across]} {
+    dict set ring_row [string tolower $side_name] [list $orient $across]
+    continue
+  }
   if {[regexp {^(West|North|East|South) side} $line -> side_name]} {
     set side [string tolower $side_name]
     continue
   }
-  if {$side ne "" && [regexp {^([0-9]+)\s+(\S+)\s+([0-9]+)\s+(sg13g2_\S+)} $line -> slot pad centre cell]} {
-    lappend expected [list $side $slot [string trim $pad `] $centre $cell]
-  }
-}
-if {[llength $expected] == 84} {
-  pass "pinout lists 84 slots"
-} else {
-  fail "pinout lists [llength $expected] slots, expected 84"
-}
-
-# Check each pad's side, slot centre and cell
-set checked 0
-foreach entry $expected {
-  lassign $entry side slot pad centre cell
-  if {![string match sg13g2_IOPad* $cell]} {
+  if {$side ne "" && [regexp {^([0-9]+)\s+\(empty\)} $line]} {
+    incr empty_slots
     continue
   }
-  set found ""
-  if {[regexp {^([a-z0-9_]+)\[([0-9]+)\]$} $pad -> bus bit]} {
-    set found [$block findInst "u_pad_${bus}_${bit}.u_cell"]
-  } elseif {[regexp {^[a-z]} $pad]} {
-    set found [$block findInst "u_pad_${pad}.u_cell"]
-  } else {
-    set centre_dbu [expr {$centre * $dbu}]
-    foreach inst $pads {
-      if {[[$inst getMaster] getName] ne $cell} {
-        continue
-      }
-      set box [$inst getBBox]
-      set along [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
-      if {abs($along - $centre_dbu) < $dbu} {
-        set found $inst
-      }
-    }
+  if {$side ne "" && [regexp {^([0-9]+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(sg13g2_IOPad\S+)\s+(in|out|power|ground)\s} $line -> slot pad x y cell direction]} {
+    lappend expected [list $side $slot [string trim $pad `] $x $y $cell $direction]
   }
-  if {$found eq "" || $found eq "NULL"} {
-    fail "$side slot $slot: no pad for $pad"
+}
+if {[llength $expected] + $empty_slots == 84 && [dict size $ring_row] == 4} {
+  pass "pinout lists 84 slots and 4 ring rows"
+} else {
+  fail "pinout lists [expr {[llength $expected] + $empty_slots}] slots and [dict size $ring_row] ring rows, expected 84 and 4"
+}
+
+# Check each pad's cell, side, orientation, direction and position
+set tolerance [expr {round(0.01 * $dbu)}]
+set supply_count {}
+set checked 0
+foreach entry $expected {
+  lassign $entry side slot pad x y cell direction
+  if {[regexp {^([a-z0-9_]+)\[([0-9]+)\]$} $pad -> bus bit]} {
+    set name "u_pad_${bus}_${bit}.u_cell"
+  } elseif {[regexp {^[a-z]} $pad]} {
+    set name "u_pad_${pad}.u_cell"
+  } else {
+    set key "$pad $side"
+    set index [expr {[dict exists $supply_count $key] ? [dict get $supply_count $key] : 0}]
+    dict set supply_count $key [expr {$index + 1}]
+    set name "u_pad_[string tolower $pad]_[string index $side 0]${index}.u_cell"
+  }
+  set found [$block findInst $name]
+  if {$found eq "NULL"} {
+    fail "$side slot $slot: no pad instance $name for $pad"
+    continue
+  }
+  set master [[$found getMaster] getName]
+  if {$master ne $cell} {
+    fail "$side slot $slot: $pad is $master, expected $cell"
+    continue
+  }
+
+  # Compare the direction with the port or the supply cell
+  if {[regexp {^[a-z]} $pad]} {
+    set port [$block findBTerm $pad]
+    set actual [expr {$port eq "NULL" ? "missing" : [$port getIoType] eq "OUTPUT" ? "out" : "in"}]
+  } else {
+    set actual [expr {[string match *Vdd $master] ? "power" : "ground"}]
+  }
+  if {$actual ne $direction} {
+    fail "$side slot $slot: $pad is $actual, the pinout says $direction"
+    continue
+  }
+
+  # Compare the pad cell with its ring row
+  if {![dict exists $ring_row $side]} {
+    fail "$side slot $slot: the pinout gives no ring row for the $side side"
     continue
   }
   set box [$found getBBox]
-  switch $side {
-    west { set on_side [expr {[$box xMax] <= [$core xMin]}] ; set along [expr {([$box yMin] + [$box yMax]) / 2}] }
-    east { set on_side [expr {[$box xMin] >= [$core xMax]}] ; set along [expr {([$box yMin] + [$box yMax]) / 2}] }
-    north { set on_side [expr {[$box yMin] >= [$core yMax]}] ; set along [expr {([$box xMin] + [$box xMax]) / 2}] }
-    south { set on_side [expr {[$box yMax] <= [$core yMin]}] ; set along [expr {([$box xMin] + [$box xMax]) / 2}] }
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [dict get $ring_row $side] orient across
+  if {$side in {west east}} {
+    set along_actual $centre_y
+    set along_expected [expr {round($y * $dbu)}]
+    set across_actual $centre_x
+  } else {
+    set along_actual $centre_x
+    set along_expected [expr {round($x * $dbu)}]
+    set across_actual $centre_y
   }
-  if {!$on_side || abs($along - $centre * $dbu) >= $dbu || [[$found getMaster] getName] ne $cell} {
-    fail "$side slot $slot: $pad is [[$found getMaster] getName] at [expr {$along / double($dbu)}] um, expected $cell at $centre um"
+  set across_expected [expr {round($across * $dbu)}]
+  switch $side {
+    west { set on_side [expr {[$box xMax] <= [$core xMin]}] }
+    east { set on_side [expr {[$box xMin] >= [$core xMax]}] }
+    north { set on_side [expr {[$box yMin] >= [$core yMax]}] }
+    south { set on_side [expr {[$box yMax] <= [$core yMin]}] }
+  }
+  if {!$on_side} {
+    fail "$side slot $slot: $pad lies off the $side side"
+    continue
+  }
+  if {[$found getOrient] ne $orient} {
+    fail "$side slot $slot: $pad is turned [$found getOrient], expected $orient"
+    continue
+  }
+  if {abs($along_actual - $along_expected) > $tolerance || abs($across_actual - $across_expected) > $tolerance} {
+    fail [format "%s slot %s: %s pad cell centre at (%.3f, %.3f) um, expected %.2f along and %.2f across" \
+      $side $slot $pad [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
+      [expr {$along_expected / double($dbu)}] $across]
+    continue
+  }
+
+  # Compare the bond pad with the listed position
+  set bond [$block findInst "IO_BOND_$name"]
+  if {$bond eq "NULL"} {
+    fail "$side slot $slot: no bond pad for $pad"
+    continue
+  }
+  set bond_box [$bond getBBox]
+  set bond_x [expr {([$bond_box xMin] + [$bond_box xMax]) / 2}]
+  set bond_y [expr {([$bond_box yMin] + [$bond_box yMax]) / 2}]
+  if {abs($bond_x - round($x * $dbu)) > $tolerance || abs($bond_y - round($y * $dbu)) > $tolerance} {
+    fail [format "%s slot %s: %s bond pad centre at (%.3f, %.3f) um, expected (%s, %s)" \
+      $side $slot $pad [expr {$bond_x / double($dbu)}] [expr {$bond_y / double($dbu)}] $x $y]
     continue
   }
   incr checked
 }
 if {$checked == 83 && [llength $pads] == 83} {
-  pass "83 pads on their sides in pinout order"
+  pass "83 pads in pinout order, on their cells, sides and positions within 0.01 um"
 } else {
   fail "$checked of [llength $pads] pads match the pinout"
 }

@@ -54,7 +54,17 @@ damage pads_swapped '
   set second_place [$second getLocation]
   $first setLocation {*}$second_place
   $second setLocation {*}$first_place'
-expect_failure pads_swapped "expected sg13g2_IOPadOut16mA" BEAS_CHECK_DB="$work/pads_swapped.odb"
+expect_failure pads_swapped "pad cell centre at (1215.000" BEAS_CHECK_DB="$work/pads_swapped.odb"
+
+# Move the spi_miso pad and its bond pad 0.5 um along the north side
+damage pad_moved '
+  foreach name {u_pad_spi_miso.u_cell IO_BOND_u_pad_spi_miso.u_cell} {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 500}] $y
+  }'
+expect_failure pad_moved "spi_miso pad cell centre at (795.500" BEAS_CHECK_DB="$work/pad_moved.odb"
 
 # Move a cell into the keep-out of an SRAM
 damage keepout '
