@@ -9,7 +9,7 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
-        scan-shift scan-shift-faults check-spares check-decap check-bclk-insertion check-current-density \
+        scan-shift scan-shift-faults check-spares spare-map check-decap check-bclk-insertion check-current-density \
         signoff clean
 
 # Function checks on the RTL: lock, design, testbench and mutants
@@ -48,6 +48,10 @@ check-bad-inputs: $(BEAS_BUILD)/5_place.odb
 # Targets that sign-off does not measure, on the final database
 check-spares: $(BEAS_BUILD)/6_final.odb
 	BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
+
+# Spare cell map of the final database, as it stands
+spare-map:
+	BEAS_SPARE_DB=$(BEAS_BUILD)/6_final.odb BEAS_SPARE_MAP=doc/spares.rst openroad -no_init -exit scripts/spare_map.tcl
 
 check-decap: $(BEAS_BUILD)/6_final.odb
 	BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb openroad -no_init -exit scripts/check_decap.tcl

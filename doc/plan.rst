@@ -610,3 +610,53 @@ Depth 12 comes nearest 31,000, and ``HQ_DEPTH`` is 12. The queue peaks at 8 entr
 run and at 3 in the workload run, so it never fills. With the scan-in muxes and the table write guard
 added, the design synthesizes to the 31,109 cells in the table above, and the layout adds 365 spare
 cells (run record Constraint fixes).
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The layout holds spare clusters for changes after tapeout. Each cluster contains an ``sg13g2_nand2_2``,
+``sg13g2_nor2_2``, ``sg13g2_inv_2``, ``sg13g2_buf_4``, ``sg13g2_mux2_1`` and a scan flop
+``sg13g2_sdfrbp_1``, placed around its own ``sg13g2_tielo`` (``spare_N_tie``). Every input, the flop's
+clock and reset included, is tied low through the net ``spare_N_low``. The clusters stand on a 9 by 9
+grid over the core, with the points on the SRAMs dropped and a cluster added beside any flop that the
+grid leaves more than 140 um away. The spare cell map (Spare cells) gives each cluster's position and
+ties, and ``make spare-map`` writes it again from the final database.
+
+=========================================================== ============ =============
+Figure                                                      Run 11       Target
+=========================================================== ============ =============
+Share of instances (standard cells without fill and decap)  1.11%        about 1%
+Spare gates and flops                                       444
+Clusters                                                    74
+Farthest flop from a cluster                                135.0 um     150 um
+=========================================================== ============ =============
+
+The figures are those of the spare check in run 11 (run record Table read fix, routed ECO and second
+sign-off).
+
+A metal-only ECO keeps every cell where it is. Activ, GatPoly, the implants and Cont stay as they are,
+and only Metal1 to Metal5 and Via1 to Via4 are drawn again. TopMetal1, TopMetal2 and the Metal5 straps
+over the SRAMs belong to the power grid and are left alone. New wires route on Metal1 to Metal5, as in
+the flow. Over an SRAM, Metal1 to Metal4 are blocked and Metal5 is shared with the grid's straps, so a
+net that has to cross an SRAM block should take a cluster on its own side.
+
+You make the change in a session on ``6_final.odb``:
+
+#. Choose the nearest cluster from the spare cell map, and its cells for the new logic.
+#. Clear ``dont_touch`` on each spare gate that you use and on its ``spare_N_low`` net, because OpenROAD
+   refuses to disconnect a pin of either (ODB-0370 and ODB-0372).
+#. Open the tie of each input that you use by disconnecting the pin from ``spare_N_low``, and connect it
+   to its new net. Inputs that you do not use stay on the tie.
+#. Connect the outputs to their loads, and take those loads off their old drivers.
+#. Remove the wires of every net whose pins changed (``odb::dbWire_destroy``), and route them again
+   between ``global_route -start_incremental`` and ``global_route -end_incremental``, followed by
+   ``detailed_route``. Do not run detailed placement, because it would move cells.
+#. Write the GDS with the same seal ring and fill steps, then run the full sign-off and the spare check.
+
+A spare flop joins a leaf net of its clock tree near the cluster, and its reset pin the reset net of
+its domain. It stays out of the scan chains, so keep ``SCE`` and ``SCD`` on the tie, and check the
+skew of the leaf buffer that takes the extra sink.
+
+The Activ fill is drawn from the cell outlines alone, so it should come out unchanged when no cell
+moves, while the metal fill changes with the wires. An XOR of the layers below Metal1 between the old
+and the new GDS confirms that the ECO is metal-only.

@@ -141,11 +141,13 @@ report_corners tree
 # the west port registers were clocked at 1.00 ns at slow once extracted, under the window, and
 # vec_stall missed hold at fast. The window's upper edge is set by vec_stall's setup, which with
 # the board driver and the pad's 10 pF load allows about 1.80 ns from the clock source at slow.
-# sg13g2_buf_2 cells (about 0.11 ns each) go in after the clock mux until the estimate comes within
-# 0.05 ns of 1.95 ns, about 1.5 ns once extracted. The whole bclk domain moves together, so its
-# own paths keep their skew.
+# sg13g2_buf_2 cells (about 0.1 ns each) go in after the clock mux until the estimate, taken at
+# sign-off's capacitance scale, comes within 0.05 ns of 1.90 ns. Run 11's tree, extracted at
+# 1.83 ns on sign-off's basis, left vec_stall 0.08 ns of setup at slow and 0.18 ns of hold at fast,
+# so the target sits about 0.05 ns earlier to even them. The whole bclk domain moves together, so
+# its own paths keep their skew.
 set bclk_port_clocks [get_pins u_core.u_vector_rx.*/CLK]
-set bclk_estimate_target 1.95
+set bclk_estimate_target 1.90
 set mux_box [[$block findInst u_core.u_clock_reset.u_bclk_mux.u_cell] getBBox]
 set mux_location [list [expr {[$mux_box xMin] / 1000.0}] [expr {[$mux_box yMin] / 1000.0}]]
 set bclk_delay_count 0

@@ -30,15 +30,15 @@ BEAS_STAMP = $(BEAS_FLOW_DIR)/stamp.sh
 $(BEAS_BUILD)/1_synth.inputs: FORCE
 	@$(BEAS_STAMP) $@ $(BEAS_VERILOG_FILES) $(BEAS_SDC) $(BEAS_ROOT)/constraints/beas_tg.sdc $(BEAS_FLOW_DIR)/config.mk
 $(BEAS_BUILD)/2_floorplan.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/floorplan.tcl $(BEAS_FLOW_DIR)/open.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/floorplan.tcl $(BEAS_FLOW_DIR)/open.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/3_scan.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/scan.tcl $(BEAS_FLOW_DIR)/open.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/scan.tcl $(BEAS_FLOW_DIR)/open.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/4_pdn.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/pdn.tcl $(BEAS_FLOW_DIR)/open.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/pdn.tcl $(BEAS_FLOW_DIR)/open.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/5_1_global.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/place_global.tcl $(BEAS_FLOW_DIR)/open.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/place_global.tcl $(BEAS_FLOW_DIR)/open.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/5_place.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/place.tcl $(BEAS_FLOW_DIR)/open.tcl $(BEAS_FLOW_DIR)/layout_image.py $(BEAS_FLOW_DIR)/unit_map.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/place.tcl $(BEAS_FLOW_DIR)/open.tcl $(BEAS_FLOW_DIR)/parasitics.tcl $(BEAS_FLOW_DIR)/layout_image.py $(BEAS_FLOW_DIR)/unit_map.tcl
 
 $(BEAS_BUILD)/1_synth.odb: $(BEAS_BUILD)/1_synth.inputs
 	mkdir -p $(BEAS_BUILD)/logs
@@ -74,20 +74,19 @@ route: $(BEAS_BUILD)/6_3_route.odb
 eco: $(BEAS_BUILD)/6_4_eco.odb
 final: $(BEAS_BUILD)/6_final.odb
 gds: $(BEAS_BUILD)/6_final.gds
-views: $(BEAS_BUILD)/views/beas_tg_fast.lib
 
 $(BEAS_BUILD)/5_2_scan.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/scan_stitch.tcl $(BEAS_FLOW_DIR)/open.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/scan_stitch.tcl $(BEAS_FLOW_DIR)/open.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/6_1_cts.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/cts.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/report_corner.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/cts.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl $(BEAS_FLOW_DIR)/report_corner.tcl
 $(BEAS_BUILD)/6_2_global_route.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/global_route.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/report_corner.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/global_route.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl $(BEAS_FLOW_DIR)/report_corner.tcl
 $(BEAS_BUILD)/6_3_route.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/detail_route.tcl $(BEAS_FLOW_DIR)/corners.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/detail_route.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/6_4_eco.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/eco.tcl $(BEAS_FLOW_DIR)/corners.tcl
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/eco.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/6_final.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/final.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/report_corner.tcl \
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/final.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl $(BEAS_FLOW_DIR)/report_corner.tcl \
 	  $(BEAS_FLOW_DIR)/layout_image.py $(BEAS_FLOW_DIR)/unit_map.tcl
 $(BEAS_BUILD)/6_final_gds.inputs: FORCE
 	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/gds_finish.py
@@ -167,12 +166,11 @@ $(BEAS_BUILD)/6_final.gds: $(BEAS_BUILD)/6_final.odb $(BEAS_BUILD)/6_final_gds.i
 	  -r $(BEAS_KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ $(BEAS_BUILD)/6_1_sealed.gds \
 	  2>&1 | tee $(BEAS_BUILD)/logs/6_gds_fill.log
 
-# Hand-off views: netlist, abstract LEF, SDC, and SPEF and Liberty at each corner
-$(BEAS_BUILD)/views.inputs: FORCE
-	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/views.tcl
+# Hand-off views of the closing run and its sign-off
+# The views are taken from the run's final database as it stands, because they must match what
+# sign-off judged, so this target never rebuilds the layout.
+SIGNOFF_DIR ?= $(BEAS_ROOT)/build/signoff/beas_tg
 
-$(BEAS_BUILD)/views/beas_tg_fast.lib: $(BEAS_BUILD)/6_final.odb $(BEAS_BUILD)/views.inputs
-	for corner in slow fast; do \
-	  BEAS_CORNER=$$corner openroad -threads $(BEAS_THREADS) -no_init -exit $(BEAS_FLOW_DIR)/views.tcl \
-	  > $(BEAS_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
+views:
+	mkdir -p $(BEAS_BUILD)/logs
+	set -o pipefail; $(BEAS_FLOW_DIR)/views.sh $(BEAS_BUILD) $(SIGNOFF_DIR) 2>&1 | tee $(BEAS_BUILD)/logs/views.log

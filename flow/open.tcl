@@ -16,4 +16,6 @@ puts "beas_tg: reading $stage_input"
 read_db $::env(BEAS_BUILD)/$stage_input
 read_sdc $::env(BEAS_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+set_signoff_rc {slow {}}
 set block [ord::get_db_block]

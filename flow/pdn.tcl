@@ -18,12 +18,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core ring and straps on the two top metals
 # The ring takes its current from the five VDD and five VSS pads. Rails on Metal1 drop
-# straight to TopMetal1, so Metal2 to Metal5 stay free for signals outside the SRAMs.
+# straight to TopMetal1, so Metal2 to Metal5 stay free for signals outside the SRAMs. The rails
+# stop at the core edge. Joined to the side rings, they carried the ring's current into the first
+# strap in parallel with the straps themselves (73.6% of the Metal1 DC limit in run 11), because
+# the VDD stripes on TopMetal2 do not reach the outer side ring.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
   -core_offsets 4.0 -connect_to_pads
-add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
-  -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 \

@@ -93,6 +93,38 @@ set_dont_touch [get_cells spare_* -filter "ref_name != sg13g2_sdfrbp_1"]
 set_dont_touch [get_nets spare_*_low]
 puts "beas_tg: [llength $sites] spare clusters, [llength $spares] spare cells"
 
+# Buffer each SRAM data input at its pin
+# The TABLE_DATA registers drive the write data of all seven SRAMs across the west half. Each data
+# pin gets a buffer of its own beside it, kept out of repair, so that the shared nets end at
+# standard cells and no later repair or reroute can leave a long wire at the macro's 0.6 ns slew
+# limit (run 11 ended with 1.92 ns on such a pin).
+set sram_buffer_index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_DIN*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] > [$macro_box yMin] + [$macro_box yMax]} {
+      set y [expr {[$macro_box yMax] / 1000.0 + 2.0}]
+    } else {
+      set y [expr {[$macro_box yMin] / 1000.0 - 2.0}]
+    }
+    set pin [get_pins [string map {\[ \\\[ \] \\\]} [$inst getName]/[[$iterm getMTerm] getName]]]
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] $y] \
+      -buffer_name sram_data_buffer_$sram_buffer_index -net_name sram_data_$sram_buffer_index
+    incr sram_buffer_index
+  }
+}
+set_dont_touch [get_cells sram_data_buffer_*]
+set_dont_touch [get_nets sram_data_*]
+puts "beas_tg: $sram_buffer_index SRAM data pins buffered"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

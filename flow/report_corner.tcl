@@ -22,15 +22,13 @@ foreach size {256x64 256x32 256x16} {
 }
 read_db $::env(BEAS_BUILD)/$::env(BEAS_REPORT_DB)
 
-# Read the SDC as sign-off reads it
-# Sign-off holds scan_en at 0 in the functional mode, which the flow leaves free for hold repair.
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_sdc $::env(BEAS_SDC)
+# Annotate the wires as sign-off does
+# Routed databases are extracted with the kit's rules and read at the corner's capacitance scale,
+# globally routed ones use the guides. The wires are annotated ahead of the SDC, as in sign-off,
+# because the port budgets take the clock arrivals at the time the SDC is read.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-
-# Annotate the wires
-# Routed databases are extracted with the platform's rules, globally routed ones use the guides.
+source [file dirname [info script]]/parasitics.tcl
+set_signoff_rc [list $corner {}]
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -40,12 +38,21 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  set spef $::env(BEAS_BUILD)/[file rootname $::env(BEAS_REPORT_NAME)].spef
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_signoff_spef $spef $corner
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
+
+# Read the SDC as sign-off reads it
+# Sign-off holds scan_en at 0 in the functional mode, which the flow leaves free for hold repair.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $::env(BEAS_SDC)
 
 set report [open $::env(BEAS_BUILD)/$::env(BEAS_REPORT_NAME) w]
 puts $report "$::env(BEAS_REPORT_DB) at the $corner corner"
