@@ -116,6 +116,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a chain passes from one clock tree to another of the same edge. Each opens in the inactive half of its launching clock, so the next flop has half a shift period of hold against the skew between the trees."
 
+# SRAM core model with fault injection
+# It behaves as the kit's core and replaces it in every simulation of the bench. The bench gives it faults
+# through the package in the same file, which a locked [[macro]] entry cannot name as a model.
+[sim]
+models = ["tb/sram_fault_model.sv"]
+
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"

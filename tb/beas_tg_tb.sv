@@ -2067,6 +2067,56 @@ module beas_tg_tb;
     end
   endtask
 
+  // Run the memory test with one fault in one SRAM model at a time, then with none
+  // The model that takes the fault is picked by its instance name, which the macro instances keep in the
+  // netlists, so this also runs at gate level without a path into the design.
+  task automatic mbist_with_faults();
+    string names [7] = '{"u_period", "u_ch0_offset_a", "u_ch0_offset_b", "u_ch0_format", "u_ch1_offset_a",
+                         "u_ch1_offset_b", "u_ch1_format"};
+    bit [15:0] value;
+    bit [6:0] expected;
+    string fault;
+
+    note("memory test on faulty SRAMs");
+    for (int table_index = 0; table_index <= 7; table_index++) begin
+      // Choose the fault
+      expected = 7'd0;
+      fault = "no fault";
+      if (table_index < 7) begin
+        sram_fault_pkg::fault_instance = names[table_index];
+        sram_fault_pkg::fault_kind = 1 + table_index % 3;
+        sram_fault_pkg::fault_address = int'($urandom_range(1, 254));
+        sram_fault_pkg::fault_bit = int'($urandom_range(0, table_width(table_index) - 1));
+        sram_fault_pkg::fault_value = 1'($urandom);
+        sram_fault_pkg::fault_alias = sram_fault_pkg::fault_address ^ (1 << $urandom_range(0, 7));
+        expected = 7'(1 << table_index);
+        case (sram_fault_pkg::fault_kind)
+          sram_fault_pkg::FAULT_STUCK_BIT: fault = $sformatf("bit %0d of word %0d stuck at %b", sram_fault_pkg::fault_bit,
+                                                             sram_fault_pkg::fault_address, sram_fault_pkg::fault_value);
+          sram_fault_pkg::FAULT_ALIAS: fault = $sformatf("word %0d aliased to word %0d", sram_fault_pkg::fault_address,
+                                                         sram_fault_pkg::fault_alias);
+          default: fault = $sformatf("writes to word %0d lost", sram_fault_pkg::fault_address);
+        endcase
+        fault = $sformatf("%s in %s", fault, names[table_index]);
+      end else begin
+        sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_NONE;
+      end
+
+      // Run the test and read the result
+      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
+      value = 16'd0;
+      for (int poll = 0; poll < 40 && value[1] == 1'b0; poll++)
+        spi_read(REG_MBIST_STATUS, value);
+      check(value[1:0] == 2'b10 && value[8:2] == expected,
+            $sformatf("MBIST_STATUS %04h with %s, expected DONE and FAIL %07b", value, fault, expected));
+      note($sformatf("memory test with %s: MBIST_STATUS %04h", fault, value));
+    end
+
+    sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_NONE;
+    spi_write(REG_CTRL, 16'h0000);
+    expect_register(REG_CTRL, 16'h0000, 16'h0037, "CTRL after the faulty SRAM tests");
+  endtask
+
   task automatic run_mbist();
     bit [15:0] value;
     bit [63:0] word;
@@ -2113,6 +2163,7 @@ module beas_tg_tb;
     check(word == 64'h1234, $sformatf("table 3 set 0x42 reads %016h, the write held under MBIST_SELECT was lost", word));
 
     stop_mbist_with_reset();
+    mbist_with_faults();
 
     // Reload and run a short pattern
     note("reloading the tables");
@@ -2125,6 +2176,11 @@ module beas_tg_tb;
     expect_stream("after MBIST", first, captured.size());
   endtask
 
+  // Edges that meet in one clock are ordered by the dispatch tags of their cycles, which wrap at 2048. At
+  // 137.5 MHz the bus brings one vector per 2.75 clocks, so at most about 400 cycles, the 16 held in the FIFO
+  // included, are dispatched in the 1,035 clocks that can separate the dispatches of two such edges. A tag bit
+  // stuck at 1 doubles the tag step but keeps the order for distances under 512 cycles, so no run at the
+  // specified clocks can show it. It shows only with tclk under about 100 MHz against the 50 MHz bclk.
   task automatic run_long_offsets();
     timing_set_t set;
     int first;
@@ -2609,6 +2665,7 @@ module beas_tg_tb;
     wait_tclk(4);
     stall_watch = 1'b1;
     ev_watch = 1'b1;
+    sram_fault_pkg::watch = 1'b1;
 
     if (test_name != "resets" && test_name != "tables") begin
       spi_read(REG_CONFIG, value);
@@ -2632,6 +2689,10 @@ module beas_tg_tb;
       "random": run_random();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
+
+    // No SRAM access may meet a change of A_BIST_EN
+    check(sram_fault_pkg::rule_violations == 0, $sformatf("%0d SRAM accesses next to an A_BIST_EN change, first at %s",
+                                                          sram_fault_pkg::rule_violations, sram_fault_pkg::first_violation));
 
     $display("SUMMARY test=%s checks=%0d errors=%0d frames=%0d tclk=%0d", test_name, checks, errors, frames, tclk_count);
     if (errors == 0 && checks > 0)

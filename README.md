@@ -61,10 +61,12 @@ SRAM pin slews and one SRAM output's load, 14 antenna nets after the ECO, the me
 central 800 um window, decap in the ECO's windows, and the current density of the Metal1 rails
 along the core's west edge. The locked cell limit (62,000) is listed as misstating the
 specification's planned size. The constraints time port budgets against
-the pad pins, which is sign-off's default at pads, so they do not use at_mean_arrival. Four mutants
-survive: a dispatch tag bit stuck at 1 (it shows only with a tclk well under 137.5 MHz), the memory
-test clock gate held open, A_BIST_REN high during BIST writes, and every March operation made a
-write (the last two show only on a faulty SRAM).
+the pad pins, which is sign-off's default at pads, so they do not use at_mean_arrival. Three mutants
+survive. A dispatch tag bit stuck at 1 shows only with tclk under about 100 MHz against the 50 MHz
+bclk. The memory test clock gate held open only starts the test one clock earlier at the SRAM pins,
+which no specified rule fixes. A_BIST_REN high during BIST writes adds write-through reads that no
+compare uses. The bench's SRAM model (tb/sram_fault_model.sv) takes a stuck bit, an aliased word or a
+lost write in any one SRAM, and the memory test must then name that SRAM in FAIL.
 
 ## Using the repository
 
