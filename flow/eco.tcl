@@ -20,7 +20,7 @@ if {$step eq "extract"} {
 
 # Annotate the extracted wires at both corners
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_signoff_spef $spef $corner $corner
 }
 
 # List the hold misses of shift
@@ -126,12 +126,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair the residue on the extracted wires
-# Sign-off's slow corner takes the extraction rules' capacitance times 1.12, which this session
-# does not, so setup keeps 0.25 ns and slew and capacitance 30% in hand.
+# The wires are read at sign-off's capacitance scale of each corner. The margins cover the nets
+# that the ECO reroutes, which are timed on estimates until the next extraction.
 lift_repair_constants
 repair_design -slew_margin 30 -cap_margin 30
 read_repair_constraints
-repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 2
 report_corners repaired
 
@@ -163,7 +163,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [[$inst findITerm A_CLK] getBBox]
-  set clock_pins [get_pins $name/A_CLK $name/A_BIST_CLK]
+  set clock_pins [get_pins [list $name/A_CLK $name/A_BIST_CLK]]
   for {set step 0} {$step < $count} {incr step} {
     insert_buffer -load_pins $clock_pins -buffer_cell sg13g2_buf_2 \
       -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
@@ -219,6 +219,7 @@ foreach name $violating {
   }
 }
 set removed 0
+set removed_decap {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_decap_* $master] && ![string match sg13g2_fill_* $master]} {
@@ -228,6 +229,9 @@ foreach inst [$block getInsts] {
   foreach window $windows {
     lassign $window x0 y0 x1 y1
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      if {[string match sg13g2_decap_* $master]} {
+        lappend removed_decap [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+      }
       odb::dbInst_destroy $inst
       incr removed
       break
@@ -262,6 +266,103 @@ release_cells $held
 puts "beas_tg: [llength $held] cells held in place"
 check_placement -verbose
 
+# Put the removed decap back where its place is still free
+# The old wires were drawn around these cells, so a decap cell at its old place and orientation
+# cannot short them. Occupied places are left to the filler below.
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach record $removed_decap {
+  lassign $record name master x y orient
+  set master_object [[ord::get_db] findMaster $master]
+  set x_end [expr {$x + [$master_object getWidth]}]
+  set free 1
+  if {[dict exists $row_cells $y]} {
+    foreach span [dict get $row_cells $y] {
+      lassign $span x0 x1
+      if {$x0 < $x_end && $x1 > $x} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $master_object $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict lappend row_cells $y [list $x $x_end]
+  incr restored
+}
+puts "beas_tg: [llength $removed_decap] decap cells taken out, $restored put back in place"
+
+# Let the placer see the cells put back
+# The filler works from the placer's own grid, which only a placement pass reads again.
+set held [hold_cells $before]
+detailed_placement
+release_cells $held
+
+# Fill the rest of the windows, decap first
+# A new decap cell can land on an old Metal1 signal wire that ran across fill, so every net with a
+# Metal1 shape inside a new decap cell loses its wires and is routed again with the changed nets.
+set cells_before_fill [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before_fill [$inst getName] 1
+}
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set new_decap {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before_fill [$inst getName]] && [string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend new_decap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set crossed_nets {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[llength $new_decap] == 0 || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set crossed 0
+  $path_iterator begin [$net getWire]
+  while {!$crossed && [$path_iterator getNextPath $path]} {
+    while {!$crossed && [$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia] || [$shape getTechLayer] ne $metal1} {
+        continue
+      }
+      set sx0 [$shape xMin]
+      set sy0 [$shape yMin]
+      set sx1 [$shape xMax]
+      set sy1 [$shape yMax]
+      foreach box $new_decap {
+        lassign $box x0 y0 x1 y1
+        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+          set crossed 1
+          break
+        }
+      }
+    }
+  }
+  if {$crossed} {
+    lappend crossed_nets $net
+  }
+}
+foreach net $crossed_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "beas_tg: [llength $new_decap] new decap cells in the windows, [llength $crossed_nets] nets across them freed of their wires"
+check_placement -verbose
+
 # Free the nets of every new, resized or moved cell of their wires
 set changed_cells 0
 set freed_nets 0
@@ -289,15 +390,30 @@ puts "beas_tg: $changed_cells cells new, resized or moved, $freed_nets nets free
 # Antenna repair is left out here: its diodes joined routed nets whose old wires the detailed
 # router then found broken (DRT-0206), and antennas are checked on the result.
 global_route -end_incremental -congestion_report_file $::env(BEAS_BUILD)/6_4_eco_congestion.rpt
-# Refill the windows with plain fill
-# The router ran Metal1 across fill cells, and decap put back there shorted those wires in
-# thousands of places, so the windows take fill cells, which carry only the rails.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
 
 # Route in detail
 detailed_route -output_drc $::env(BEAS_BUILD)/6_4_eco_drc.rpt -verbose 1
+
+# Repair the antennas of the rerouted nets
+# As in the detailed route stage, the fill cells are taken out so that diodes can go beside the
+# gates, the router mends the touched nets, and the fill goes back.
+set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < 3} {
+  incr antenna_round
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 3
+  global_connect
+  detailed_route -output_drc $::env(BEAS_BUILD)/6_4_eco_drc.rpt -verbose 1
+  filler_placement $fill_masters
+  global_connect
+  puts "beas_tg: ECO antenna round $antenna_round routed after [expr {[clock seconds] - $stage_start}] s"
+}
+check_placement -verbose
 check_antennas -report_file $::env(BEAS_BUILD)/6_4_eco_antennas.rpt
 
 # Stop on any net left without wires
