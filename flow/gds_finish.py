@@ -74,6 +74,7 @@ METAL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 TRANS = (26, 0)
 METAL_FILL_PASSES = ((2.0, 2.6), (1.0, 1.8))
 METAL_KEEPOUT = 0.42
+CHANNEL_LAYERS = ("Metal2", "Metal3", "Metal4")
 
 ring = pya.Region()
 macros = pya.Region()
@@ -114,6 +115,30 @@ for name, number in METAL_LAYERS.items():
         top.shapes(layout.layer(number, 22)).insert(squares)
         blocked += squares.sized(keepout)
         print(f"gds_finish: {squares.count()} {name} fill squares of {size:g} um", flush=True)
+    if name not in CHANNEL_LAYERS:
+        continue
+
+    # Fill the routing channels with every shape that the rules allow
+    # The square passes miss most spots between signal wires, which left the logic-dense centre of
+    # the core at 20% on Metal2 and 22% on Metal3. What is left of the free area is opened by half
+    # the 1 um minimum width, cut into pieces of at most 4.16 um with 0.42 um between them (the
+    # filler's 5 um maximum width and minimum space), and opened again. Pieces that still break
+    # the width or space rule are dropped.
+    half_width = int(0.5 / dbu)
+    free = (core - blocked).merged()
+    channels = free.sized(-half_width).sized(half_width) & free
+    piece = int(4.16 / dbu)
+    piece_pitch = int(4.58 / dbu)
+    pieces = pya.Region()
+    for x in range(area.left, area.right, piece_pitch):
+        for y in range(area.bottom, area.top, piece_pitch):
+            pieces.insert(pya.Box(x, y, x + piece, y + piece))
+    channels = channels & pieces
+    channels = (channels.sized(-half_width).sized(half_width) & channels).merged()
+    broken = channels.width_check(int(1.0 / dbu)).polygons(1) + channels.space_check(keepout).polygons(1)
+    channels = channels.not_interacting(broken)
+    top.shapes(layout.layer(number, 22)).insert(channels)
+    print(f"gds_finish: {channels.count()} {name} channel fill shapes, {channels.area() * dbu * dbu:.0f} um2", flush=True)
 
 layout.write(output)
 print(f"gds_finish: wrote {output}")
