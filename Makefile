@@ -9,7 +9,7 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
-        scan-shift scan-shift-faults check-spares spare-map check-decap check-bclk-insertion check-current-density \
+        scan-shift scan-shift-faults check-spares spare-map half-clock-paths check-decap check-bclk-insertion check-current-density \
         signoff clean
 
 # Function checks on the RTL: lock, design, testbench and mutants
@@ -64,6 +64,15 @@ check-bclk-insertion: $(BEAS_BUILD)/6_final.odb
 check-current-density: $(BEAS_BUILD)/6_final.odb
 	test -d build/signoff/beas_tg/ir || signoff run $(CONFIG) --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/beas_tg
 	python3 scripts/check_current_density.py --current-dir build/signoff/beas_tg/ir --odb $(BEAS_BUILD)/6_final.odb
+
+# Survey of the half-clock paths on sign-off's slow parasitics, in func and mbist
+half-clock-paths: $(BEAS_BUILD)/6_final.odb
+	for mode in func mbist; do \
+	  BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb BEAS_CHECK_SPEF=build/signoff/beas_tg/parasitics/slow_1p08V_125C.spef \
+	    BEAS_CHECK_MODE=$$mode BEAS_CHECK_SDC=constraints/beas_tg_$$mode.sdc \
+	    openroad -no_init -exit scripts/half_clock_paths.tcl > build/half_clock_$$mode.txt || exit 1; \
+	  grep -c half-clock build/half_clock_$$mode.txt; \
+	done
 
 # The whole sign-off: every level rebuilt to GDS, the sign-off command, then the project's own checks
 # Each own check runs even when an earlier one fails, and the target fails if any of them did.
