@@ -5,7 +5,7 @@ source [file dirname [info script]]/corners.tcl
 set step [expr {[info exists ::env(BEAS_ECO_STEP)] ? $::env(BEAS_ECO_STEP) : "repair"}]
 set spef $::env(BEAS_BUILD)/6_3_route.spef
 set shift_list $::env(BEAS_BUILD)/6_4_shift_hold.txt
-set shift_hold_margin 0.15
+set shift_hold_margin 0.10
 
 # Extract the routed wires in a session of their own
 # Extraction reorders the wires of the database it runs on, and the detailed router then stops on
@@ -133,6 +133,94 @@ repair_design -slew_margin 30 -cap_margin 30
 read_repair_constraints
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 2
+
+# Size the buffers that repair added by the span of their loads
+# The nets that repair makes carry no extracted parasitics in this session, so it sizes their
+# drivers as if the wires were free. The first ECO of run 12 left a sg13g2_buf_1 on 376 fF across
+# the SRAM column (2.35 ns of slew, -0.788 ns of setup once extracted).
+set buffer_sizes {sg13g2_buf_1 1 sg13g2_buf_2 2 sg13g2_buf_4 4 sg13g2_buf_8 8 sg13g2_buf_16 16}
+set resized_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before [$inst getName]] || ![dict exists $buffer_sizes $master]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set span [expr {(($x1 - $x0) + ($y1 - $y0)) / 1000.0}]
+  set target [expr {$span < 100 ? 1 : $span < 250 ? 2 : $span < 600 ? 4 : 8}]
+  if {[dict get $buffer_sizes $master] < $target} {
+    replace_cell [$inst getName] sg13g2_buf_$target
+    incr resized_buffers
+  }
+}
+puts "beas_tg: $resized_buffers added buffers sized up by the span of their loads"
+
+# Buffer the SRAM data inputs that still carry a long or shared net
+# Each data pin whose net reaches another SRAM pin, or whose driver stands over 150 um away, gets
+# a buffer of its own beside the macro, so that the long wire ends at a standard cell input and
+# the pin sees a short stub against its 0.6 ns slew limit. Placement's own pin buffers did not
+# survive its timing repair, which removes buffers.
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_DIN*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shared 0
+    set far 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} {
+        continue
+      }
+      if {[[[$other getInst] getMaster] isBlock]} {
+        set shared 1
+      } elseif {[$other isOutputSignal]} {
+        set driver_box [[$other getInst] getBBox]
+        if {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y) > 150000} {
+          set far 1
+        }
+      }
+    }
+    if {!$shared && !$far} {
+      continue
+    }
+    if {$pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+      set y [expr {[$macro_box yMax] / 1000.0 + 2.0}]
+    } else {
+      set y [expr {[$macro_box yMin] / 1000.0 - 6.0}]
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+      error "beas_tg: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [list [expr {$pin_x / 1000.0}] $y] \
+      -buffer_name sram_pin_buffer_$pin_buffers -net_name sram_pin_$pin_buffers
+    incr pin_buffers
+  }
+}
+puts "beas_tg: $pin_buffers SRAM data pins given a buffer of their own"
 report_corners repaired
 
 # Delay the clock of SRAMs whose inputs still miss setup
@@ -173,18 +261,52 @@ foreach inst [$block getInsts] {
 }
 
 # Delay the data at the shift-mode hold misses
-# Each listed endpoint gets delay cells ahead of its data pin, enough for the hold margin at both
-# corners (sg13g2_dlygate4sd3_1 gives about 0.55 ns at slow and 0.25 ns at fast). In the
-# functional mode these pins are synchronizer inputs or the SPI send register, which take data
-# across clocks with several nanoseconds to spare.
+# Each listed endpoint gets the smallest delay cell that covers its hold margin at both corners,
+# or a chain of sg13g2_dlygate4sd3_1 where one cell is not enough. The SPI send register's data
+# pins also close the 7 ns crossing bound from tclk in the functional mode, so a cell must leave
+# that path 0.1 ns; where none does, the largest that fits goes in and the shortfall is printed.
+# Each row gives a cell's least delay at fast and its most at slow, for the loads seen here.
+set delay_cells {
+  sg13g2_buf_1         0.08 0.25
+  sg13g2_dlygate4sd1_1 0.13 0.35
+  sg13g2_dlygate4sd2_1 0.17 0.45
+  sg13g2_dlygate4sd3_1 0.29 0.75
+}
 set delay_index 0
 foreach line $shift_pins {
   lassign $line name slow fast
-  set count [expr {max(1, int(ceil(($shift_hold_margin - $slow) / 0.55)), int(ceil(($shift_hold_margin - $fast) / 0.25)))}]
   set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+  set need_fast [expr {$shift_hold_margin - $fast}]
+  set need_slow [expr {$shift_hold_margin - $slow}]
+  set paths [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1]
+  set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] - 0.1 : 10.0}]
+  set chosen {}
+  set fitting {}
+  foreach {cell fast_delay slow_delay} $delay_cells {
+    if {$slow_delay <= $room} {
+      set fitting $cell
+    }
+    if {$chosen eq "" && $fast_delay >= $need_fast && $fast_delay * 2.0 >= $need_slow} {
+      set chosen $cell
+      set chosen_slow $slow_delay
+    }
+  }
+  if {$chosen eq ""} {
+    set count [expr {max(int(ceil($need_slow / 0.6)), int(ceil($need_fast / 0.29)))}]
+    set cells [lrepeat $count sg13g2_dlygate4sd3_1]
+  } elseif {$chosen_slow <= $room} {
+    set cells [list $chosen]
+  } elseif {$fitting ne ""} {
+    set cells [list $fitting]
+    puts [format "beas_tg: %s takes %s, short of its %.2f ns hold margin at fast, to keep %.2f ns of functional setup" \
+      $name $fitting $need_fast $room]
+  } else {
+    set cells {}
+    puts [format "beas_tg: %s left without delay, %.2f ns of functional setup" $name $room]
+  }
   set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
+  foreach cell $cells {
+    insert_buffer -load_pins $pin -buffer_cell $cell \
       -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
       -buffer_name shift_hold_delay_$delay_index -net_name shift_hold_delay_$delay_index
     incr delay_index
