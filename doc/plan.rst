@@ -623,16 +623,16 @@ grid leaves more than 140 um away. The spare cell map (Spare cells) gives each c
 ties, and ``make spare-map`` writes it again from the final database.
 
 =========================================================== ============ =============
-Figure                                                      Run 11       Target
+Figure                                                      Run 12       Target
 =========================================================== ============ =============
-Share of instances (standard cells without fill and decap)  1.11%        about 1%
-Spare gates and flops                                       444
-Clusters                                                    74
-Farthest flop from a cluster                                135.0 um     150 um
+Share of instances (standard cells without fill and decap)  1.13%        about 1%
+Spare gates and flops                                       462
+Clusters                                                    77
+Farthest flop from a cluster                                133.3 um     150 um
 =========================================================== ============ =============
 
-The figures are those of the spare check in run 11 (run record Table read fix, routed ECO and second
-sign-off).
+The figures are those of the spare check in run 12 (run record Closure on sign-off's parasitic
+basis). Run 11 had 1.11%, 444 cells in 74 clusters and 135.0 um.
 
 A metal-only ECO keeps every cell where it is. Activ, GatPoly, the implants and Cont stay as they are,
 and only Metal1 to Metal5 and Via1 to Via4 are drawn again. TopMetal1, TopMetal2 and the Metal5 straps
