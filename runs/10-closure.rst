@@ -190,6 +190,8 @@ fast); the target goes back to about 1.92 ns in the next layout.
 The run was made in a working build with stages restarted where their scripts changed, not from a
 clean checkout, though every stage's inputs equal the committed ones. The placement stage's SRAM
 pin buffers are never made (see above). `signoff run --release` was not run, since a full run
-takes an hour and the two open items fail its bars. The slack and slew misses need one more ECO
+takes an hour and the two open items fail its bars. `make views` built and read back all 13
+hand-off views of the final database; OpenSTA on the written netlist, SPEF and SDC gave sign-off's
+slack in all three modes. The slack and slew misses need one more ECO
 round: sizing up or taking off the wire buffers on the read data net of u_ch0_offset_a bit 28,
 and sizing up or buffering the drivers of the three slow nets.

@@ -39,7 +39,13 @@ Open, each in signoff/pending with its figure:
 - bclk_insertion (own check): the board-clock tree reaches 13 of the 14 west port registers at
   1.088 to 1.098 ns at slow, up to 0.012 ns under the plan's 1.1 ns, after the delay target was
   lowered to 1.90 ns. The port budgets themselves pass in sign-off.
-- `signoff run --release` and `make views` of run 12 were not run before landing.
+- `signoff run --release` was not run on run 12, since a full run takes an hour and the open items
+  fail its bars.
+
+`make views` built the 13 hand-off views from run 12's final database and read each back: the
+netlist, its SPEF and SDC in OpenSTA give -0.0473 ns (func and mbist) and +2.0398 ns (shift) at
+slow, equal to sign-off, and the GDS holds top cell beas_tg, a 2400 um square and 83 pads. The
+Liberty models have no arcs to the 38 event bus outputs.
 
 ## Targets and results
 
