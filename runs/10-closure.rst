@@ -4,16 +4,16 @@ Closure on sign-off's parasitic basis
 Run 12 rebuilt the design from synthesis with the fixes for every class that run 11 left open. It
 was made in a working build at 8 threads, with each stage restarted from the one whose scripts
 changed: the first ECO ran on the routed database, was judged on the flow's own report, and was
-made again with the fixes below on a copy of the same routed database. `make signoff SIGNOFF_FLAGS=--record`
-then ran in that build with every stage's inputs equal to commit ca6ff16, so nothing was rebuilt.
+made again with the fixes below on a copy of the same routed database.
+`make signoff SIGNOFF_FLAGS=--record` then ran in that build with every stage's inputs equal to commit ca6ff16, so nothing was rebuilt.
 It was not a run from a clean checkout.
 
 Capacitance basis
 -----------------
 
-The flow's own reports of run 11 read much better than sign-off: +0.72 ns on tclk and +0.50 ns
-on vec_stall at slow, where sign-off found -0.108 ns and +0.082 ns on the same database. Two
-causes were found. Sign-off reads the extracted SPEF with its capacitance unit scaled by 1.12 at
+The flow's own report of run 11's final database read +0.499 ns of setup at slow (on vec_stall),
+where sign-off found -0.108 ns on the SPI read-back and +0.082 ns on vec_stall. Three causes were
+found. Sign-off reads the extracted SPEF with its capacitance unit scaled by 1.12 at
 slow and 0.88 at fast, which no flow session did, and the platform's estimates take 2 ohm a cut
 where the technology LEF and the extraction take 20. The flow's report also read the SDC before
 the parasitics, so that the port budgets took clock arrivals from unannotated wires.
@@ -40,7 +40,7 @@ Half-clock paths and the read-back
 `make half-clock-paths` lists every group of paths that a falling-edge tclk register launches or
 captures, with its endpoint count and worst slack on sign-off's slow SPEF. On run 11's final
 database it found 213 groups in func and 193 in mbist. Four groups had negative slack, all of
-them TABLE_DATA into read_value:
+them TABLE_DATA into read_value::
 
     half-clock   -0.108 ns     8 endpoints  u_core.u_regs.table_data1 -> u_core.u_regs.read_value
     half-clock   -0.096 ns     3 endpoints  u_core.u_regs.table_data0 -> u_core.u_regs.read_value
