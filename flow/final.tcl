@@ -1,6 +1,6 @@
 # Final database
 
-set stage_input 6_4_eco.odb
+set stage_input 6_5_trim.odb
 source [file dirname [info script]]/corners.tcl
 
 # Join every new supply pin

@@ -66,12 +66,13 @@ $(BEAS_BUILD)/5_place.odb: $(BEAS_BUILD)/5_1_global.odb $(BEAS_BUILD)/5_place.in
 	  -rd png_file=$(BEAS_BUILD)/5_place.png
 
 # Scan stitching, clock trees and routing
-.PHONY: scan_stitch cts global_route route eco final gds views
+.PHONY: scan_stitch cts global_route route eco trim final gds views
 scan_stitch: $(BEAS_BUILD)/5_2_scan.odb
 cts: $(BEAS_BUILD)/6_1_cts.odb
 global_route: $(BEAS_BUILD)/6_2_global_route.odb
 route: $(BEAS_BUILD)/6_3_route.odb
 eco: $(BEAS_BUILD)/6_4_eco.odb
+trim: $(BEAS_BUILD)/6_5_trim.odb
 final: $(BEAS_BUILD)/6_final.odb
 gds: $(BEAS_BUILD)/6_final.gds
 
@@ -85,6 +86,8 @@ $(BEAS_BUILD)/6_3_route.inputs: FORCE
 	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/detail_route.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/6_4_eco.inputs: FORCE
 	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/eco.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
+$(BEAS_BUILD)/6_5_trim.inputs: FORCE
+	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/trim.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl
 $(BEAS_BUILD)/6_final.inputs: FORCE
 	@$(BEAS_STAMP) $@ $(BEAS_FLOW_DIR)/final.tcl $(BEAS_FLOW_DIR)/corners.tcl $(BEAS_FLOW_DIR)/parasitics.tcl $(BEAS_FLOW_DIR)/report_corner.tcl \
 	  $(BEAS_FLOW_DIR)/layout_image.py $(BEAS_FLOW_DIR)/unit_map.tcl
@@ -124,7 +127,12 @@ $(BEAS_BUILD)/6_4_eco.odb: $(BEAS_BUILD)/6_3_route.odb $(BEAS_BUILD)/6_4_eco.inp
 	  $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco_shift.log
 	set -o pipefail; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/eco.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_4_eco.log
 
-$(BEAS_BUILD)/6_final.odb: $(BEAS_BUILD)/6_4_eco.odb $(BEAS_BUILD)/6_final.inputs
+# Extract the ECO's result in a session of its own, then mend what is left on sign-off's basis
+$(BEAS_BUILD)/6_5_trim.odb: $(BEAS_BUILD)/6_4_eco.odb $(BEAS_BUILD)/6_5_trim.inputs
+	set -o pipefail; export BEAS_TRIM_STEP=extract; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/trim.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_5_trim_extract.log
+	set -o pipefail; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/trim.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_5_trim.log
+
+$(BEAS_BUILD)/6_final.odb: $(BEAS_BUILD)/6_5_trim.odb $(BEAS_BUILD)/6_final.inputs
 	set -o pipefail; $(BEAS_OPENROAD) $(BEAS_FLOW_DIR)/final.tcl 2>&1 | tee $(BEAS_BUILD)/logs/6_final.log
 	$(call BEAS_CORNER_REPORTS,6_final)
 	BEAS_MAP_DB=$(BEAS_BUILD)/6_final.odb BEAS_MAP_FILE=$(BEAS_BUILD)/6_final.map openroad -no_init -exit $(BEAS_FLOW_DIR)/unit_map.tcl
