@@ -97,7 +97,9 @@ for pair in $corner_names; do
 done
 
 # Copy the constraints as sign-off read them
-# Sign-off writes the same SDC at every corner of a mode, in ns and fF.
+# Sign-off writes the same SDC at every corner of a mode, in ns and fF, with no line that names the
+# units. The copy gives every capacitance in pF, the unit of the Liberty views, and declares its
+# units after current_design, so that any reader takes the loads as written.
 echo "views: copying the constraints"
 for mode in func shift mbist; do
   copies=$(sha256sum "$signoff_dir"/timing/$mode/*/effective.sdc | awk '{print $1}' | sort -u | wc -l)
@@ -105,8 +107,27 @@ for mode in func shift mbist; do
     echo "views: FAIL sign-off's $mode SDC differs between corners"
     exit 1
   fi
-  cp "$signoff_dir/timing/$mode/slow_1p08V_125C/effective.sdc" "$views/beas_tg_$mode.sdc"
-  note "beas_tg_$mode.sdc" "copy of sign-off's timing/$mode/*/effective.sdc, times in ns and loads in fF"
+  converted=$(awk -v copy="$views/beas_tg_$mode.sdc" '
+    /^set_(load|max_capacitance|min_capacitance) / {
+      for (field = 2; field <= NF; field++) {
+        if ($field ~ /^[0-9.]+$/) {
+          $field = sprintf("%.6f", $field / 1000)
+          converted++
+          break
+        }
+      }
+    }
+    { print > copy }
+    /^current_design / { print "set_units -time ns -capacitance pF" > copy }
+    END { print converted + 0 }
+  ' "$signoff_dir/timing/$mode/slow_1p08V_125C/effective.sdc")
+  commands=$(grep -Ec '^set_(load|max_capacitance|min_capacitance) ' "$views/beas_tg_$mode.sdc" || true)
+  if [ "$converted" != "$commands" ] || [ "$commands" = 0 ] || ! grep -q '^set_units ' "$views/beas_tg_$mode.sdc"; then
+    echo "views: FAIL converted $converted of $commands capacitance values in the $mode SDC"
+    exit 1
+  fi
+  echo "views: beas_tg_$mode.sdc gives its $converted capacitances in pF"
+  note "beas_tg_$mode.sdc" "sign-off's timing/$mode/*/effective.sdc with its $converted capacitances converted from fF to pF and a set_units line for ns and pF"
 done
 
 # Write a timing model at each corner, each in a session of its own
@@ -114,7 +135,7 @@ for pair in $corner_names; do
   corner=${pair%%:*}
   echo "views: writing the $corner timing model"
   session "views_$corner" env BEAS_VIEW_STEP="$corner" openroad -threads "$BEAS_THREADS" -no_init -exit "$flow/views.tcl"
-  note "beas_tg_$corner.lib" "write_timing_model of 6_final.odb at ${pair#*:}, with beas_tg_$corner.spef and the func SDC less the clock pads' driving cells"
+  note "beas_tg_$corner.lib" "write_timing_model of 6_final.odb at ${pair#*:}, with beas_tg_$corner.spef and the func SDC less the clock pads' driving cells, and tclk arcs to the 40 event outputs timed in the same session"
 done
 
 # Read the abstract and the netlists back in OpenROAD
@@ -124,14 +145,24 @@ for step in lef netlist netlist_pg; do
   session "views_read_$step" env BEAS_VIEW_STEP=$step openroad -no_init -exit "$flow/views_read.tcl"
 done
 
-# Read the timing models, then time the netlist in each mode at slow
+# Read each timing model against the netlist of its corner, then time the netlist in each mode at slow
 echo "views: reading back in OpenSTA"
-session views_read_liberty env BEAS_VIEW_STEP=liberty sta -no_splash -exit "$flow/views_sta.tcl"
+for corner in slow typ fast; do
+  session "views_read_liberty_$corner" env BEAS_VIEW_STEP=liberty BEAS_VIEW_CORNER=$corner \
+    sta -no_splash -exit "$flow/views_sta.tcl"
+done
 for mode in func shift mbist; do
   figure=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
     "$report" "setup_slack_${mode}_slow_1p08V_125C_ns")
   session "views_read_$mode" env BEAS_VIEW_STEP=$mode BEAS_VIEW_SIGNOFF_SLACK="$figure" \
     sta -no_splash -exit "$flow/views_sta.tcl"
+
+  # Check the SDC's unit line against the libraries
+  # OpenSTA only warns when a set_units line differs from the library units.
+  if grep -q 'does not match library scale' "$logs/views_read_$mode.log"; then
+    echo "views: FAIL beas_tg_$mode.sdc declares units other than the libraries'"
+    exit 1
+  fi
 done
 
 # Read the GDS back in KLayout
@@ -142,7 +173,7 @@ session views_read_gds "$PYTHON_EXE" "$flow/views_gds.py" "$views/beas_tg.gds" "
 {
   echo
   echo "Read back"
-  for step in lef netlist netlist_pg liberty func shift mbist gds; do
+  for step in lef netlist netlist_pg liberty_slow liberty_typ liberty_fast func shift mbist gds; do
     sed -n 's/^views_[a-z]*: /  /p' "$logs/views_read_$step.log"
   done
 } >> "$manifest"
