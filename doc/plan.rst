@@ -466,6 +466,11 @@ tree variation. The upper edge keeps only 0.03 ns, and sign-off timing of ``vec_
 The window lies well inside the 3.5 ns limit from the pad. With that insertion the
 vector capture keeps a wide hold margin.
 
+The clock tree stage puts ``sg13g2_buf_2`` delay cells after the ``bclk`` mux until its estimate
+reaches 1.90 ns at sign-off's capacitance scale. Extraction reads the tree a little earlier than
+that estimate, so the trim stage after the ECO measures the extracted tree at the port registers
+and adds one more delay cell for each 0.1 ns that the earliest register lies under 1.13 ns.
+
 Event bus
 ~~~~~~~~~
 
