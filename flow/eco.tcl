@@ -319,48 +319,52 @@ report_corners delayed
 # Clear room beside the new and resized cells and the antenna gates
 # The rows are full of decap and fill that the routes were drawn around, so only the cells within
 # 10 um of each new or resized cell, or of an input on a net that breaks the antenna rules, on its
-# row and the rows on either side, are taken out.
-set windows {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend windows [list [expr {[$box xMin] - 10000}] [expr {[$box yMin] - 3780}] \
-    [expr {[$box xMax] + 10000}] [expr {[$box yMax] + 3780}]]
-}
-foreach name $violating {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend windows [list [expr {[$box xMin] - 10000}] [expr {[$box yMin] - 3780}] \
-        [expr {[$box xMax] + 10000}] [expr {[$box yMax] + 3780}]]
+# row and the rows on either side, are taken out. A cell put down where no row is free within that
+# reach (a pin buffer of the clean run 14 landed in an SRAM channel) fails legalization, so the
+# reach widens to 40 and then 100 um and legalization runs again.
+proc clear_windows {before violating reach row_reach} {
+  set block [ord::get_db_block]
+  set windows {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
     }
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_reach}]]
   }
-}
-set removed 0
-set removed_decap {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match sg13g2_decap_* $master] && ![string match sg13g2_fill_* $master]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      if {[string match sg13g2_decap_* $master]} {
-        lappend removed_decap [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+  foreach name $violating {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_reach}]]
       }
-      odb::dbInst_destroy $inst
-      incr removed
-      break
     }
   }
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_decap_* $master] && ![string match sg13g2_fill_* $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        if {[string match sg13g2_decap_* $master]} {
+          lappend ::removed_decap [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "beas_tg: $removed decap and fill cells taken out in [llength $windows] windows of [expr {$reach / 1000}] um"
 }
-puts "beas_tg: $removed decap and fill cells taken out in [llength $windows] windows"
 
 # Legalize only the new and resized cells
 # Cells that the ECO did not touch are held FIRM, because the legalizer otherwise moves and flips
@@ -382,9 +386,23 @@ proc release_cells {held} {
     $inst setPlacementStatus PLACED
   }
 }
-set held [hold_cells $before]
-detailed_placement
-release_cells $held
+set ::removed_decap {}
+set legal 0
+foreach {reach row_reach} {10000 3780 40000 7560 100000 15120} {
+  clear_windows $before $violating $reach $row_reach
+  set held [hold_cells $before]
+  set failed [catch {detailed_placement} message]
+  release_cells $held
+  if {!$failed} {
+    set legal 1
+    break
+  }
+  puts "beas_tg: legalization failed ($message) with a reach of [expr {$reach / 1000}] um"
+}
+if {!$legal} {
+  error "beas_tg: the new and resized cells could not be legalized"
+}
+set removed_decap $::removed_decap
 puts "beas_tg: [llength $held] cells held in place"
 check_placement -verbose
 
