@@ -281,41 +281,40 @@ shown. The SRAMs' fast view is characterised at -55 C.
 Measured figures
 ----------------
 
-The figures below come from run 12 (commit ca6ff16), recorded in the run record Closure on
-sign-off's parasitic basis, where the Run column says 12, and from run 11 (commit bbaa4f2) where it
-says 11. The part is not signed off, and the figures that miss their limits are listed again under
-What is open. Port slack is the worst over both channels in the functional mode, at the named
-corner. The flow report reads the extracted wires at sign-off's capacitance scale, and its slack of
-the final database equalled sign-off's in runs 11 and 12.
+The figures below come from run 13 (commit 57cbc37), recorded in the run record Trim stage and
+the closing run, where the Run column says 13, and from runs 11 (commit bbaa4f2) and 12 (commit
+ca6ff16) where it says so. Run 13 is signed off. Port slack is the worst over both channels in the
+functional mode, at the named corner. The flow report reads the extracted wires at sign-off's
+capacitance scale, and its slack of the final database equalled sign-off's in runs 11 and 12.
 
 ================================================ ============================================== ================ =====
 Figure                                           Value                                          Measured by      Run
 ================================================ ============================================== ================ =====
 ``vec_data``, ``vec_valid`` setup slack, slow    +6.77 ns                                       sign-off timing  11
 ``vec_data``, ``vec_valid`` hold slack, slow     +0.69 ns (+1.44 ns at fast)                    sign-off timing  11
-``vec_stall`` setup slack, slow                  +0.17 ns                                       flow report      12
-``vec_stall`` hold slack, fast                   +0.16 ns                                       flow report      12
-``ev*_data`` setup slack, slow                   +2.55 ns                                       flow report      12
-``ev*_data`` hold slack, slow                    +2.15 ns (+2.23 ns at fast)                    flow report      12
+``vec_stall`` setup slack, slow                  +0.043 ns                                      sign-off timing  13
+``vec_stall`` hold slack, fast                   +0.21 ns                                       flow report      13
+``ev*_data`` setup slack, slow                   +2.55 ns                                       flow report      13
+``ev*_data`` hold slack, slow                    +2.15 ns (+2.23 ns at fast)                    flow report      13
 ``spi_mosi`` setup slack, slow                   +20.42 ns                                      sign-off timing  11
 ``spi_mosi`` setup, launched on the falling edge +0.42 ns (the slack above less 20 ns)              derived          11
 ``spi_miso`` setup slack, slow                   +17.36 ns                                      sign-off timing  11
 ``spi_miso`` hold slack, fast                    +1.96 ns                                       sign-off timing  11
-``bclk`` insertion at the west port registers    1.088 to 1.102 ns at slow, 13 of 14 up to      own check        12
-                                                 0.012 ns under the 1.1 to 1.7 ns window
-Internal setup WNS, functional and memory test   -0.047 ns slow (one SRAM read path),           sign-off timing  12
-                                                 +1.552 ns typical, +2.245 ns fast
-Internal setup WNS, scan shift at 25 MHz         +2.040 ns slow, +4.837 ns fast                 sign-off timing  12
-Hold WNS, every mode                             +0.053 ns fast (shift), +0.275 ns slow         sign-off timing  12
-Vector rate, sustained workload                  50.005 vectors per us                          testbench        12
-First-edge latency, worst ``bclk`` phase         17.86 timing clocks                            testbench        12
-Power on the workload, typical corner            103.94 mW                                      sign-off power   12
-Power by group                                   pads 39.81 mW, sequential 26.54 mW, clock      sign-off power   12
-                                                 20.42 mW, SRAMs 10.84 mW, combinational
+``bclk`` insertion at the west port registers    1.208 to 1.222 ns at slow, inside the 1.1 to   own check        13
+                                                 1.7 ns window, 1.406 ns from the pad
+Internal setup WNS, functional and memory test   +0.130 ns slow (an SRAM read path),            sign-off timing  13
+                                                 +1.552 ns typical, +2.252 ns fast
+Internal setup WNS, scan shift at 25 MHz         +2.040 ns slow, +4.837 ns fast                 sign-off timing  13
+Hold WNS, every mode                             +0.052 ns fast (shift), +0.275 ns slow         sign-off timing  13
+Vector rate, sustained workload                  50.005 vectors per us                          testbench        13
+First-edge latency, worst ``bclk`` phase         17.86 timing clocks                            testbench        13
+Power on the workload, typical corner            103.94 mW                                      sign-off power   13
+Power by group                                   pads 39.81 mW, sequential 26.54 mW, clock      sign-off power   13
+                                                 20.43 mW, SRAMs 10.84 mW, combinational
                                                  6.32 mW, of which leakage 0.12 mW
-Static IR drop, VDD                              1.48% (17.7 mV), limit 1.6%                    sign-off IR      12
-Static IR drop, VSS                              1.31% (15.8 mV), limit 1.6%                    sign-off IR      12
-Supply current density at 125 C                  32.2% of the LEF DC limit at worst (Metal1     own check        12
+Static IR drop, VDD                              1.48% (17.7 mV), limit 1.6%                    sign-off IR      13
+Static IR drop, VSS                              1.315% (15.8 mV), limit 1.6%                   sign-off IR      13
+Supply current density at 125 C                  32.2% of the LEF DC limit at worst (Metal1     own check        13
                                                  VSS rail at (1043.9, 491.4) um), none over
                                                  the 70% limit
 Chain 0 (``vec_data[0]`` to ``ev0_data[0]``)     1,130 flops, 1 lockup latch                    scan stitching,  12
@@ -326,7 +325,7 @@ Chain 2 (``vec_data[2]`` to ``ev1_data[0]``)     1,129 flops, 3 lockup latches  
                                                                                                 shift simulation
 Chain 3 (``vec_data[3]`` to ``ev1_data[1]``)     1,129 flops, 2 lockup latches                  scan stitching,  12
                                                                                                 shift simulation
-Memory test                                      passes, and names each faulty SRAM in FAIL     testbench        12
+Memory test                                      passes, and names each faulty SRAM in FAIL     testbench        13
 ================================================ ============================================== ================ =====
 
 The power is taken at the typical corner from the activity of the testbench's sustained workload run,
@@ -341,15 +340,9 @@ which are taken as the 125 C limits.
 What is open
 ------------
 
-The part is not signed off. Run 12 ended with these items open:
-
-* Internal setup at the slow corner misses by 0.047 ns on one SRAM read path, bit 28 of the offset A
-  table of channel 0 into its capture register. Every half-clock path has slack, and the SPI read-back
-  of ``TABLE_DATA`` now comes from rising-edge registers.
-* Six standard-cell pins on three internal nets exceed the 2.507 ns slew limit at the slow corner
-  (worst 3.446 ns). Every SRAM pin and every pad meets its limits.
-* The ``bclk`` tree reaches 13 of the 14 west port registers up to 0.012 ns earlier than the plan's
-  1.1 ns. The port budgets that the window stands for are met.
+Run 13 is signed off with nothing open. ``vec_stall`` keeps only 0.043 ns of setup at the slow
+corner, which the plan's window for the ``bclk`` insertion allows, so a board driver on ``bclk`` that
+is slower than the specification's leaves no room there.
 
 These are not covered by any check or analysis of the project:
 

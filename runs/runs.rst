@@ -23,3 +23,4 @@ removed. Hold, overflow and DRC are judged from the clock tree on and are blank 
    10, 43ff851, "final netlist routed, first full sign-off run", "routed, GDS", -1.368, -1.368, -10.61, "+0.074 func fast, -0.597 shift slow", 0, "0 router markers; decks not judged", "599,792 cells, 5.76 mm2 die", "31,107 logic cells", "`routed sign-off <08-routed-signoff.rst>`_"
    11, bbaa4f2, "table read holding register, routed ECO, rebuilt from a clean checkout", "routed, ECO, GDS", -0.108, -0.108, -0.35, "met in every mode", 0, "0 router markers; 2 density markers", "607,380 um2 cells, 5.76 mm2 die", "31,147 logic cells", "`ECO and second sign-off <09-eco-signoff.rst>`_"
    12, ca6ff16, "sign-off parasitic basis, rising-edge read-back, kept SRAM registers, rails stop at the core, channel fill, ECO decap and antenna rounds", "routed, ECO twice, GDS", -0.047, -0.047, -0.05, "met in every mode", 0, "0 router markers; DRC clean", "621,862 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`closure on sign-off's basis <10-closure.rst>`_"
+   13, 57cbc37, "trim stage after the ECO on run 12's ECO database, pending list emptied", "trim, GDS", +0.043, +0.130, 0.00, "met in every mode", 0, "0 router markers; DRC clean", "627,955 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`trim stage and the closing run <11-trim.rst>`_"

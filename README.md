@@ -8,73 +8,66 @@ timing clock, at about 31,000 cells.
 
 ![Layout, coloured by unit](runs/layout.png)
 
-The picture shows the final routed design of run 12 (commit ca6ff16), with decap and fill left out:
-channel 1 in red (north), channel 0 in blue (south), the vector front end and SRAM registers in green,
-the control units in orange, the SRAMs in light grey and the pads in purple. Unnamed logic and repair
+The picture shows the final routed design of run 13, with decap and fill left out: channel 1 in
+red (north), channel 0 in blue (south), the vector front end and SRAM registers in green, the
+control units in orange, the SRAMs in light grey and the pads in purple. Unnamed logic and repair
 buffers are dark grey. runs/place.png shows the placement of run 9.
 
 ## Release 1.0
 
-Release 1.0 is commit ca6ff16, the scripts and sources that built run 12. It is **not signed off**.
-Run 12 ended in SIGNOFF OPEN: 27 checks passed, and slack and electrical are open.
+Release 1.0 is signed off on run 13: `signoff run signoff/beas_tg.toml --release` ended in
+SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable), and a plain
+run with `--record` re-recorded runs/signoff.csv. Every project check passed on the same database.
+Run 13 is run 12's ECO database carried through the trim stage, the final database and the GDS
+with the scripts of commit 57cbc37, in a working build, not a clean checkout (run record Trim
+stage and the closing run).
 
-To rebuild it, run `make signoff` in a clean checkout (about three hours at 8 threads: synthesis
-and placement 15 minutes, routing with its antenna rounds 75, the ECO 60, the GDS 25, sign-off 60),
-then `make views` for the hand-off views in build/beas_tg/views and `make spare-map` for the
-spare-cell table.
+The release commit is the one that carries this text. It differs from 57cbc37 in the ECO, which
+now widens the room that it clears when a new cell cannot be legalized. That retry did not act on
+run 13's layout, where the first legalization succeeded. It was added because run 14, a clean
+checkout of commit 0342e70 (whose stage scripts equal those of 57cbc37), stopped in the ECO with
+DPL-0036. Run 14 was then resumed from the ECO stage with the retry in the same build folder, and
+the run record gives its outcome.
 
-Closed in run 12: the capacitance basis of the flow (its report of the final database equals
-sign-off's slack), every half-clock path (the SPI read-back is full-clock, worst half-clock path
-+0.202 ns), every SRAM pin's slew and load, antennas, decap in every row gap, the metal density of
-the central window with DRC clean in every rule set, and the current density (32.2% worst, from
-73.6%), with IR at 1.48%.
+To rebuild, run `make signoff` in a clean checkout (about three and a half hours at 8 threads:
+synthesis and placement 5 minutes, routing with its antenna rounds 65, the ECO 60, the trim stage
+30, the GDS 25, sign-off 60), then `make views` for the hand-off views in build/beas_tg/views and
+`make spare-map` for the spare-cell table.
 
-Open (the first three stand in signoff/pending with their figures):
-
-- slack: setup misses by 0.047 ns at slow in func and mbist on one endpoint, bit 28 of
-  u_ch0_offset_a's read data, through four wire buffers on a detour.
-- electrical: six standard-cell pins on three nets over the 2.507 ns slew limit at slow (worst
-  3.446 ns).
-- bclk_insertion (own check): the board-clock tree reaches 13 of the 14 west port registers at
-  1.088 to 1.098 ns at slow, up to 0.012 ns under the plan's 1.1 ns, after the delay target was
-  lowered to 1.90 ns. The port budgets themselves pass in sign-off.
-- `signoff run --release` was not run on run 12, since a full run takes an hour and the open items
-  fail its bars.
-
-`make views` built the 13 hand-off views from run 12's final database and read each back: the
-netlist, its SPEF and SDC in OpenSTA give -0.0473 ns (func and mbist) and +2.0398 ns (shift) at
-slow, equal to sign-off, and the GDS holds top cell beas_tg, a 2400 um square and 83 pads. The
-Liberty models have no arcs to the 38 event bus outputs.
+`make views` built the 13 hand-off views from run 13's final database and read each back. The
+netlist with its SPEF and SDC in OpenSTA gives +0.0434 ns (func and mbist) and +2.0398 ns
+(shift) at slow, equal to sign-off. The Liberty models relate all 40 event bus outputs to tclk,
+and each of them matches the netlist's late delay through the model. The GDS holds top cell beas_tg, a 2400 um square and 83 pads.
 
 ## Targets and results
 
-Figures come from run 12 (commit ca6ff16, `make signoff` resumed in the working build, recorded
-in runs/10-closure.rst) unless the row names another run.
+Figures come from run 13 (commit 57cbc37, recorded in runs/11-trim.rst) unless the row names
+another run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | ca6ff16, run 12 (sign-off bench) |
-| First-edge latency, worst of all four bclk phases | at most 20 clocks | 17.86 | ca6ff16, run 12 (sign-off bench) |
-| Cells (synthesized, ABC buffers removed) | about 31,000 (ceiling 62,000) | 31,676 at HQ_DEPTH 12 | ca6ff16, run 12 |
-| Setup at slow, routed, func and mbist | met | -0.047 ns, one endpoint (u_ch0_offset_a read data bit 28) | ca6ff16, run 12 |
-| Setup at typical and fast, and in shift | met | +1.552 ns typical, +2.245 ns fast; shift +2.040 ns slow | ca6ff16, run 12 |
+| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | 57cbc37, run 13 (sign-off bench) |
+| First-edge latency, worst of all four bclk phases | at most 20 clocks | 17.86 | 57cbc37, run 13 (sign-off bench) |
+| Cells (synthesized, ABC buffers removed) | about 31,000 (ceiling 62,000) | 31,676 at HQ_DEPTH 12 | 57cbc37, run 13 |
+| Setup at slow, routed, func and mbist | met | +0.043 ns (vec_stall); internal +0.130 ns | 57cbc37, run 13 |
+| Setup at typical and fast, and in shift | met | +1.552 ns typical, +2.252 ns fast; shift +2.040 ns slow | 57cbc37, run 13 |
 | Half-clock paths at slow | met | +0.202 ns worst of 358 groups; the SPI read-back is full-clock | ca6ff16, run 12 (`make half-clock-paths`) |
-| Hold, routed, every mode at every corner | met | +0.053 ns worst (shift, fast); func +0.106 ns fast | ca6ff16, run 12 |
+| Hold, routed, every mode at every corner | met | +0.052 ns worst (shift, fast); func +0.106 ns fast | 57cbc37, run 13 |
 | Flow report against sign-off, same database | within the record tolerance | equal to the picosecond (-0.047 ns setup at slow) | ca6ff16, run 12; bbaa4f2, run 11 |
-| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at both corners | ca6ff16, run 12 |
-| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.088 to 1.102 ns tree, 13 of 14 registers up to 0.012 ns under the window (own check fails); 1.286 ns from the pad | ca6ff16, run 12 |
-| SRAM pins | Liberty slew and load | met at every pin | ca6ff16, run 12 |
-| Slew on standard-cell nets | Liberty limits | 6 pins on 3 nets over 2.507 ns, worst 3.446 ns | ca6ff16, run 12 |
-| Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | ca6ff16, run 12 |
-| Spares | about 1% of instances, every flop within 150 um | 1.13% (462 cells in 77 clusters), farthest flop 133.3 um | ca6ff16, run 12 |
-| Power on the workload | (measured for IR) | 103.94 mW | ca6ff16, run 12 |
-| Static IR drop at peak power | at most 1.6% | 1.48% VDD (17.7 mV), 1.31% VSS (15.8 mV) | ca6ff16, run 12 |
-| Current density at 125 C | under 70% of the LEF DC limits | 32.2% worst (was 73.6% in run 11) | ca6ff16, run 12 |
-| Decap in row gaps of four sites or more | every gap | 0 of 18,766 gaps without decap | ca6ff16, run 12 |
-| Antennas | no net over the ratio | none | ca6ff16, run 12 |
-| DRC and LVS of the merged GDS | clean | clean in the main, extra and density rules (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | ca6ff16, run 12 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | ca6ff16, run 12 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | ca6ff16, run 12 |
+| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at both corners (+2.55 ns setup, +2.15 ns hold at slow) | 57cbc37, run 13 |
+| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.208 to 1.222 ns tree, 1.406 ns from the pad | 57cbc37, run 13 |
+| SRAM pins | Liberty slew and load | met at every pin | 57cbc37, run 13 |
+| Slew on standard-cell nets | Liberty limits | met at every pin | 57cbc37, run 13 |
+| Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | 57cbc37, run 13 |
+| Spares | about 1% of instances, every flop within 150 um | 1.13% (462 cells in 77 clusters), farthest flop 133.3 um | 57cbc37, run 13 |
+| Power on the workload | (measured for IR) | 103.94 mW | 57cbc37, run 13 |
+| Static IR drop at peak power | at most 1.6% | 1.48% VDD (17.7 mV), 1.315% VSS (15.8 mV) | 57cbc37, run 13 |
+| Current density at 125 C | under 70% of the LEF DC limits | 32.2% worst (was 73.6% in run 11) | 57cbc37, run 13 |
+| Decap in row gaps of four sites or more | every gap | 0 of 18,768 gaps without decap | 57cbc37, run 13 |
+| Antennas | no net over the ratio | none | 57cbc37, run 13 |
+| DRC and LVS of the merged GDS | clean | clean in the main, extra and density rules (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | 57cbc37, run 13 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | 57cbc37, run 13 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 57cbc37, run 13 |
 
 ## What is closed and what is open
 
@@ -86,6 +79,12 @@ TABLE_DATA registers now comes from a rising-edge copy, because the half-clock s
 (`make half-clock-paths`) showed it as the only half-clock path that served neither SRAM hold nor
 the event bus, and the only one with negative slack. The SRAM wrappers' falling-edge registers
 carry keep, so that each SRAM has its own address and memory test registers.
+
+A trim stage follows the routed ECO. It extracts the ECO's result and mends what the ECO timed
+on estimates: a bclk root delay where the extracted tree falls under its window, a buffer beside
+each driver whose net breaks a slew limit, and larger cells on paths under 0.05 ns of setup, each
+size judged on the extracted wires. On run 12's ECO database it took setup from -0.047 to
++0.043 ns, cleared the six slow pins and brought the bclk tree into its window (run 13).
 
 The flow now times every stage on sign-off's parasitic basis (capacitance times 1.12 at slow and
 0.88 at fast, 20 ohm a cut), and its report of a final database equals sign-off's slack (run 11:
@@ -99,8 +98,14 @@ Weaknesses found and left as they are:
   SRAM data nets instead. The script is left as it ran, since changing it restarts the layout.
 - The clock tree stage still splits the TABLE_DATA registers' outputs for a read-back path that no
   longer exists (64 extra buffers).
-- The hand-off Liberty models have no arcs to the event bus outputs, and sign-off's SDC files give
-  loads in fF with no unit line (read them with `set_cmd_units -capacitance fF`).
+- Each Liberty arc to an event bus output holds one delay, the late one, as write_timing_model
+  does for every other output. Hold read through the model is therefore optimistic by the
+  netlist's early-late spread (up to 0.051 ns at slow on run 12), and a reader that times the bus
+  against ev0_clk or ev1_clk through the model sees a launch at every tclk rise, which makes its
+  setup check one period tighter than the divider allows.
+- The trim stage repeats the ECO's steps for clearing room, refilling decap and routing the
+  changed nets in its own copy, so that the ECO's script, and with it every layout before the
+  trim stage, stays as it ran.
 - The bench replaces the kit's SRAM core model with its own copy of that behaviour
   (tb/sram_fault_model.sv), so that it can plant faults. It goes in through `[sim] models`, which
   sign-off documents for delay lines, oscillators and own cells, because the locked `[[macro]]`
