@@ -102,4 +102,27 @@ The trim stage mended the ECO's residue on this layout as it had on run 12's::
     beas_tg: trimmed slow setup WNS 0.073 TNS 0.00 hold WNS 0.344 TNS 0.00
     beas_tg: trim stage written after 1083 s
 
-The GDS and sign-off of run 14 had not finished when this record was written.
+The same `make signoff` then streamed the GDS, ran sign-off and every own check. Sign-off ended in
+SIGNOFF PASS (28 checks passed; lock not applicable, since the checkout had no reference copy of
+the locked limits, and record not applicable, since the run re-recorded the figures in its own
+checkout), and every own check passed.
+
+.. csv-table::
+   :header: "Figure", "Run 13", "Run 14 (clean checkout)"
+
+   "Setup at slow, func and mbist", "+0.043 ns (vec_stall)", "+0.043 ns (vec_stall)"
+   "Setup at typical and fast, func", "+1.552 ns, +2.252 ns", "+1.594 ns, +2.254 ns"
+   "Hold, worst mode and corner", "+0.052 ns (shift, fast)", "+0.055 ns (shift, fast)"
+   "Standard-cell and SRAM pins over their limits", "0", "0"
+   "bclk tree at the port registers", "1.208 to 1.222 ns", "1.209 to 1.221 ns"
+   "DRC, main, extra and density rules; LVS", "clean; 25 of 25", "clean; 25 of 25"
+   "Power on the workload; IR drop VDD, VSS", "103.94 mW; 1.48%, 1.315%", "103.91 mW; 1.48%, 1.31%"
+   "Current density, worst", "32.2%", "35.1% (Metal1 VSS rail at (673.4, 491.8) um)"
+   "Decap, spares", "0 of 18,768 gaps; 1.13%, 133.3 um", "0 of 18,759 gaps; 1.13%, 133.3 um"
+   "Sign-off verdict", "PASS (--release)", "PASS"
+
+Run 14 shows that the committed scripts rebuild a signed-off layout from an empty build folder.
+It was not one uninterrupted `make signoff` of the release commit: the checkout was fast-forwarded
+from 0342e70 to 7200390 after the ECO had stopped, and the stages before the ECO were kept, since
+their inputs did not change. The views and figures of release 1.0 come from run 13, which the
+`--release` run judged.

@@ -26,8 +26,10 @@ The release commit is the one that carries this text. It differs from 57cbc37 in
 now widens the room that it clears when a new cell cannot be legalized. That retry did not act on
 run 13's layout, where the first legalization succeeded. It was added because run 14, a clean
 checkout of commit 0342e70 (whose stage scripts equal those of 57cbc37), stopped in the ECO with
-DPL-0036. Run 14 was then resumed from the ECO stage with the retry in the same build folder, and
-the run record gives its outcome.
+DPL-0036. Run 14 was then resumed from the ECO stage with the retry in the same build folder and
+ended in SIGNOFF PASS with every own check passing (setup +0.043 ns, hold +0.055 ns, DRC and LVS
+clean, current density 35.1%), so the committed scripts rebuild a signed-off layout from an empty
+build folder. It was not one uninterrupted `make signoff` of the release commit.
 
 To rebuild, run `make signoff` in a clean checkout (about three and a half hours at 8 threads:
 synthesis and placement 5 minutes, routing with its antenna rounds 65, the ECO 60, the trim stage
@@ -51,7 +53,7 @@ another run.
 | Cells (synthesized, ABC buffers removed) | about 31,000 (ceiling 62,000) | 31,676 at HQ_DEPTH 12 | 57cbc37, run 13 |
 | Setup at slow, routed, func and mbist | met | +0.043 ns (vec_stall); internal +0.130 ns | 57cbc37, run 13 |
 | Setup at typical and fast, and in shift | met | +1.552 ns typical, +2.252 ns fast; shift +2.040 ns slow | 57cbc37, run 13 |
-| Half-clock paths at slow | met | +0.202 ns worst of 358 groups; the SPI read-back is full-clock | ca6ff16, run 12 (`make half-clock-paths`) |
+| Half-clock paths at slow | met | +0.202 ns worst of 358 groups (func) and 344 (mbist); the SPI read-back is full-clock | 57cbc37, run 13 (scripts/half_clock_paths.tcl) |
 | Hold, routed, every mode at every corner | met | +0.052 ns worst (shift, fast); func +0.106 ns fast | 57cbc37, run 13 |
 | Flow report against sign-off, same database | within the record tolerance | equal to the picosecond (-0.047 ns setup at slow) | ca6ff16, run 12; bbaa4f2, run 11 |
 | Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at both corners (+2.55 ns setup, +2.15 ns hold at slow) | 57cbc37, run 13 |
