@@ -22,7 +22,8 @@ Run 13 is run 12's ECO database carried through the trim stage, the final databa
 with the scripts of commit 57cbc37, in a working build, not a clean checkout (run record Trim
 stage and the closing run).
 
-The release commit is the one that carries this text. It differs from 57cbc37 in the ECO, which
+The release commit is the head of main that carries this section, after commit 7200390. Its
+stage scripts differ from 57cbc37 only in the ECO, which
 now widens the room that it clears when a new cell cannot be legalized. That retry did not act on
 run 13's layout, where the first legalization succeeded. It was added because run 14, a clean
 checkout of commit 0342e70 (whose stage scripts equal those of 57cbc37), stopped in the ECO with
@@ -39,7 +40,8 @@ synthesis and placement 5 minutes, routing with its antenna rounds 65, the ECO 6
 `make views` built the 13 hand-off views from run 13's final database and read each back. The
 netlist with its SPEF and SDC in OpenSTA gives +0.0434 ns (func and mbist) and +2.0398 ns
 (shift) at slow, equal to sign-off. The Liberty models relate all 40 event bus outputs to tclk,
-and each of them matches the netlist's late delay through the model. The GDS holds top cell beas_tg, a 2400 um square and 83 pads.
+and each of them matches the netlist's late delay through the model. The GDS holds top cell
+beas_tg, a 2400 um square and 83 pads.
 
 ## Targets and results
 
