@@ -25,12 +25,12 @@ stage and the closing run).
 The release commit is the head of main that carries this section, after commit 7200390. Its stage
 scripts differ from 57cbc37 only in the ECO, which now widens the room that it clears when a new
 cell cannot be legalized. That retry did not act on run 13's layout, where the first legalization
-succeeded. It was added because run 14, a clean
-checkout of commit 0342e70 (whose stage scripts equal those of 57cbc37), stopped in the ECO with
-DPL-0036. Run 14 was then resumed from the ECO stage with the retry in the same build folder and
-ended in SIGNOFF PASS with every own check passing (setup +0.043 ns, hold +0.055 ns, DRC and LVS
-clean, current density 35.1%), so the committed scripts rebuild a signed-off layout from an empty
-build folder. It was not one uninterrupted `make signoff` of the release commit.
+succeeded. It was added because run 14, a clean checkout of commit 0342e70 (whose stage scripts
+equal those of 57cbc37), stopped in the ECO with DPL-0036. Run 14 was then resumed from the ECO
+stage with the retry in the same build folder and ended in SIGNOFF PASS with every own check passing
+(setup +0.043 ns, hold +0.055 ns, DRC and LVS clean, current density 35.1%), so the committed
+scripts rebuild a signed-off layout from an empty build folder. It was not one uninterrupted `make
+signoff` of the release commit.
 
 To rebuild, run `make signoff` in a clean checkout (about three and a half hours at 8 threads:
 synthesis and placement 5 minutes, routing with its antenna rounds 65, the ECO 60, the trim stage
