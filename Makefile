@@ -7,6 +7,7 @@ CONFIG := signoff/beas_tg.toml
 SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
         scan-shift scan-shift-faults check-spares spare-map half-clock-paths check-decap check-bclk-insertion check-current-density \
