@@ -1,0 +1,169 @@
+--- a/tb/beas_tg_tb.sv
++++ b/tb/beas_tg_tb.sv
+@@ -2023,15 +2023,20 @@
+   endtask
+ 
+   // Stop a memory test with RESET_TCLK and read the half-tested tables through the functional port
+-  // The words that the stopped March element has passed hold one solid background and the words ahead the other,
+-  // so along the address the samples change value exactly once. A permuted address on either SRAM port breaks that.
++  // The words that the stopped March element has passed hold one background and the words ahead the other,
++  // so along the address the samples change background exactly once. A permuted address on either SRAM port
++  // breaks that. A row-stripe background complements the odd words, so it is taken off before the count.
+   task automatic stop_mbist_with_reset();
+     int sample_index [8] = '{0, 63, 64, 127, 128, 191, 192, 255};
+     bit [63:0] ones;
+     bit [63:0] word;
+     bit [63:0] previous;
++    bit [63:0] background;
++    bit [63:0] previous_background;
+     int changes;
++    int background_changes;
+     string words;
++    string backgrounds;
+ 
+     note("memory test stopped by RESET_TCLK");
+     spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
+@@ -2051,68 +2056,86 @@
+     for (int table_index = 0; table_index < 7; table_index++) begin
+       ones = (table_width(table_index) == 64) ? '1 : (64'd1 << table_width(table_index)) - 64'd1;
+       changes = 0;
++      background_changes = 0;
+       words = "";
++      backgrounds = "";
+       foreach (sample_index[sample]) begin
+         table_read(table_index, sample_index[sample], word);
+-        check(word == 64'd0 || word == ones, $sformatf("table %0d word %0d reads %016h after the stopped test, not a solid background",
++        check(word == 64'd0 || word == ones, $sformatf("table %0d word %0d reads %016h after the stopped test, not a solid word",
+                                                      table_index, sample_index[sample], word));
++        background = (sample_index[sample] % 2 == 1) ? word ^ ones : word;
+         if (sample > 0 && word != previous)
+           changes++;
++        if (sample > 0 && background != previous_background)
++          background_changes++;
+         previous = word;
++        previous_background = background;
+         words = {words, (word == 64'd0) ? "0" : "1"};
++        backgrounds = {backgrounds, (background == 64'd0) ? "0" : "1"};
+       end
+-      check(changes == 1, $sformatf("table %0d: words 0, 63, 64, 127, 128, 191, 192 and 255 read %s after the stopped test, not one change of background",
+-                                    table_index, words));
+-      note($sformatf("table %0d after the stopped test: %s", table_index, words));
++      check(changes == 1 || background_changes == 1,
++            $sformatf("table %0d: words 0, 63, 64, 127, 128, 191, 192 and 255 read %s after the stopped test (%s without a row stripe), not one change of background",
++                      table_index, words, backgrounds));
++      note($sformatf("table %0d after the stopped test: %s (%s without a row stripe)", table_index, words, backgrounds));
+     end
+   endtask
+ 
++  // Run the memory test once and check its result
++  task automatic mbist_expect(bit [6:0] expected, string fault);
++    bit [15:0] value;
++
++    spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
++    value = 16'd0;
++    for (int poll = 0; poll < 40 && value[1] == 1'b0; poll++)
++      spi_read(REG_MBIST_STATUS, value);
++    check(value[1:0] == 2'b10 && value[8:2] == expected,
++          $sformatf("MBIST_STATUS %04h with %s, expected DONE and FAIL %07b", value, fault, expected));
++    note($sformatf("memory test with %s: MBIST_STATUS %04h", fault, value));
++  endtask
++
+   // Run the memory test with one fault in one SRAM model at a time, then with none
+   // The model that takes the fault is picked by its instance name, which the macro instances keep in the
+   // netlists, so this also runs at gate level without a path into the design.
++  // A read that does not fire is placed at an inner word, whose neighbours are read just before it in every
++  // element. With solid backgrounds the held word then equals the expected one, while words 0 and 255 follow
++  // the last read of the element before and are caught anyway.
+   task automatic mbist_with_faults();
+     string names [7] = '{"u_period", "u_ch0_offset_a", "u_ch0_offset_b", "u_ch0_format", "u_ch1_offset_a",
+                          "u_ch1_offset_b", "u_ch1_format"};
+-    bit [15:0] value;
+-    bit [6:0] expected;
++    int unfired_tables [3] = '{4, 0, 3};
++    int unfired_word = 165;
+     string fault;
+ 
+     note("memory test on faulty SRAMs");
+-    for (int table_index = 0; table_index <= 7; table_index++) begin
++    for (int table_index = 0; table_index < 7; table_index++) begin
+       // Choose the fault
+-      expected = 7'd0;
+-      fault = "no fault";
+-      if (table_index < 7) begin
+-        sram_fault_pkg::fault_instance = names[table_index];
+-        sram_fault_pkg::fault_kind = 1 + table_index % 3;
+-        sram_fault_pkg::fault_address = int'($urandom_range(1, 254));
+-        sram_fault_pkg::fault_bit = int'($urandom_range(0, table_width(table_index) - 1));
+-        sram_fault_pkg::fault_value = 1'($urandom);
+-        sram_fault_pkg::fault_alias = sram_fault_pkg::fault_address ^ (1 << $urandom_range(0, 7));
+-        expected = 7'(1 << table_index);
+-        case (sram_fault_pkg::fault_kind)
+-          sram_fault_pkg::FAULT_STUCK_BIT: fault = $sformatf("bit %0d of word %0d stuck at %b", sram_fault_pkg::fault_bit,
+-                                                             sram_fault_pkg::fault_address, sram_fault_pkg::fault_value);
+-          sram_fault_pkg::FAULT_ALIAS: fault = $sformatf("word %0d aliased to word %0d", sram_fault_pkg::fault_address,
+-                                                         sram_fault_pkg::fault_alias);
+-          default: fault = $sformatf("writes to word %0d lost", sram_fault_pkg::fault_address);
+-        endcase
+-        fault = $sformatf("%s in %s", fault, names[table_index]);
+-      end else begin
+-        sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_NONE;
+-      end
++      sram_fault_pkg::fault_instance = names[table_index];
++      sram_fault_pkg::fault_kind = 1 + table_index % 3;
++      sram_fault_pkg::fault_address = int'($urandom_range(1, 254));
++      sram_fault_pkg::fault_bit = int'($urandom_range(0, table_width(table_index) - 1));
++      sram_fault_pkg::fault_value = 1'($urandom);
++      sram_fault_pkg::fault_alias = sram_fault_pkg::fault_address ^ (1 << $urandom_range(0, 7));
++      case (sram_fault_pkg::fault_kind)
++        sram_fault_pkg::FAULT_STUCK_BIT: fault = $sformatf("bit %0d of word %0d stuck at %b", sram_fault_pkg::fault_bit,
++                                                           sram_fault_pkg::fault_address, sram_fault_pkg::fault_value);
++        sram_fault_pkg::FAULT_ALIAS: fault = $sformatf("word %0d aliased to word %0d", sram_fault_pkg::fault_address,
++                                                       sram_fault_pkg::fault_alias);
++        default: fault = $sformatf("writes to word %0d lost", sram_fault_pkg::fault_address);
++      endcase
++      mbist_expect(7'(1 << table_index), $sformatf("%s in %s", fault, names[table_index]));
++    end
+ 
+-      // Run the test and read the result
+-      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
+-      value = 16'd0;
+-      for (int poll = 0; poll < 40 && value[1] == 1'b0; poll++)
+-        spi_read(REG_MBIST_STATUS, value);
+-      check(value[1:0] == 2'b10 && value[8:2] == expected,
+-            $sformatf("MBIST_STATUS %04h with %s, expected DONE and FAIL %07b", value, fault, expected));
+-      note($sformatf("memory test with %s: MBIST_STATUS %04h", fault, value));
++    // Leave the reads of one inner word unfired in a 256x64, a 256x32 and a 256x16 SRAM
++    foreach (unfired_tables[item]) begin
++      sram_fault_pkg::fault_instance = names[unfired_tables[item]];
++      sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_READ_NOT_FIRED;
++      sram_fault_pkg::fault_address = unfired_word;
++      mbist_expect(7'(1 << unfired_tables[item]),
++                   $sformatf("read of word %0d not fired in %s", unfired_word, names[unfired_tables[item]]));
+     end
+ 
+     sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_NONE;
++    mbist_expect(7'd0, "no fault");
+     spi_write(REG_CTRL, 16'h0000);
+     expect_register(REG_CTRL, 16'h0000, 16'h0037, "CTRL after the faulty SRAM tests");
+   endtask
+--- a/tb/sram_fault_model.sv
++++ b/tb/sram_fault_model.sv
+@@ -7,6 +7,7 @@
+   localparam int FAULT_STUCK_BIT = 1;
+   localparam int FAULT_ALIAS = 2;
+   localparam int FAULT_LOST_WRITE = 3;
++  localparam int FAULT_READ_NOT_FIRED = 4;
+ 
+   // The model whose instance path contains fault_instance takes the fault
+   int    fault_kind = FAULT_NONE;
+@@ -96,7 +97,9 @@
+     // Force a stuck cell on the word as it is read
+     if (has_fault(sram_fault_pkg::FAULT_STUCK_BIT) && target == sram_fault_pkg::fault_address)
+       word[sram_fault_pkg::fault_bit % P_DATA_WIDTH] = sram_fault_pkg::fault_value;
+-    if (enable && read)
++
++    // Leave the output holding the last read when the read of the faulty word does not fire
++    if (enable && read && !(has_fault(sram_fault_pkg::FAULT_READ_NOT_FIRED) && target == sram_fault_pkg::fault_address))
+       read_register <= word;
+   end
+ 
