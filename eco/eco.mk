@@ -4,7 +4,7 @@ ECO_CONFIG := signoff/beas_tg_eco.toml
 ECO_BUILD := $(BEAS_ROOT)/build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 
-.PHONY: eco-source eco-synth eco-bench eco-function
+.PHONY: eco-source eco-synth eco-bench eco-function eco-escape
 
 # Patched copy of the sources
 eco-source:
@@ -83,3 +83,7 @@ eco-report: $(ECO_LAYOUT)/6_final.odb $(ECO_BASE)/6_final.odb
 .PHONY: eco-xsim
 eco-xsim: eco-source
 	$(MAKE) xsim XSIM_RTL=$(ECO_SOURCE)/rtl SIGNOFF_NAME=beas_tg_eco
+
+# Memory test escape: release 1.0 with the bench patch alone misses an unfired read that release 1.1 reports
+eco-escape:
+	eco/escape.sh $(SIGNOFF_THREADS)

@@ -3,14 +3,22 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/eco/src}
+shift || true
 stage=$(mktemp -d)
 trap 'rm -rf "$stage"' EXIT
 
 # Copy the frozen sources
 cp -r "$root/rtl" "$root/tb" "$root/model" "$root/design.json" "$stage/"
 
-# Apply the patches in name order
-patches=$(ls "$root"/eco/patches/*.patch 2>/dev/null || true)
+# Apply the patches in name order, or only those named after the folder
+if [ $# -gt 0 ]; then
+  patches=$(for name in "$@"; do echo "$root/eco/patches/$name"; done | sort)
+  for patch in $patches; do
+    test -f "$patch" || { echo "eco-source: FAIL no patch $(basename "$patch") in eco/patches"; exit 1; }
+  done
+else
+  patches=$(ls "$root"/eco/patches/*.patch 2>/dev/null || true)
+fi
 test -n "$patches" || { echo "eco-source: FAIL no patch in eco/patches"; exit 1; }
 for patch in $patches; do
   echo "eco-source: applying $(basename "$patch")"
@@ -37,4 +45,4 @@ PYTHON
 # Replace only what changed, so that content stamps and dates stay put
 mkdir -p "$out"
 rsync -rc --delete "$stage/" "$out/"
-echo "eco-source: $(ls "$root"/eco/patches/*.patch | wc -l) patches applied into $relative"
+echo "eco-source: $(echo "$patches" | wc -l) patches applied into $relative"
