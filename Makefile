@@ -106,7 +106,7 @@ signoff-base: $(BEAS_BUILD)/6_final.gds
 	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # Continuous integration
-ci: function eco-function eco-xsim place early check-floorplan check-floorplan-faults scan-shift xsim check-bad-inputs
+ci: function eco-function eco-escape eco-xsim place early check-floorplan check-floorplan-faults scan-shift xsim check-bad-inputs
 
 clean:
 	rm -rf build/beas_tg build/signoff build/check_floorplan_faults
