@@ -41,3 +41,9 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# The memory test clock gate held open, which only the assertion in tg_mbist sees
+[[fault]]
+name = "mbist_gate_open"
+build = "make eco-source && sed -i \"s/clock_enable <= mbist_select || start_request || running || finishing;/clock_enable <= 1'b1;/\" build/eco/src/rtl/tg_mbist.sv"
+fails = "bench"
