@@ -206,6 +206,35 @@ again by working cases clock by clock.
        reset stops the engine and leaves the SRAMs in BIST mode until the host clears the select.
      - Unit bench case of a domain reset during the memory test, seen to fail on the earlier RTL.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the memory test's background in a metal-only ECO on the release 1.0 layout, to
+close the escape below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - major
+     - An SRAM whose read does not fire at word 165 holds its output at the read of word 164 in the
+       ascending elements and of word 166 in the descending ones. With solid backgrounds each of those
+       reads expects the same value as the read of word 165, so the release 1.0 memory test passes the
+       SRAM. Only words 0 and 255, read first after the expected value changes, are caught.
+     - Row-stripe background. ``tg_mbist`` XORs the pattern register's input with the lowest bit of the
+       word address, so the written and the expected value alternate from word to word and each read
+       of an element expects the complement of the read before it. The XOR is built from a spare mux2
+       and inverter.
+     - Bench run ``mbist`` of release 1.1: the fault model's read that does not fire, at word 165 of
+       one SRAM of each size (tables 4, 0 and 3), must set that SRAM's ``FAIL`` bit alone. It fails on
+       the release 1.0 RTL.
+
 Status of the covering tests
 ----------------------------
 

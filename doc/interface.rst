@@ -438,9 +438,33 @@ test starts its first access two clocks after ``MBIST_SELECT`` is set, and ``MBI
 earlier waits for that.
 
 The elements are those of March C-, in address order up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
-down (r1, w0) and up (r0). A write of 0 or 1 stores that value in every bit of the word. ``RESET_TCLK``
-stops a running test, and each word that the current element has written then holds the element's new
-value, while every other word keeps the value that it held before that element.
+down (r1, w0) and up (r0). The background is a row stripe. A write of 0 stores the lowest bit of the word
+address in every bit of the word, a write of 1 stores its complement, and a read of 0 or 1 expects the
+same. Every bit of a word is therefore written and expected as below.
+
+======= ===== ========================== ==========================
+Element Order Even word                  Odd word
+======= ===== ========================== ==========================
+0       up    write 0                    write 1
+1       up    expect 0, write 1          expect 1, write 0
+2       up    expect 1, write 0          expect 0, write 1
+3       down  expect 0, write 1          expect 1, write 0
+4       down  expect 1, write 0          expect 0, write 1
+5       up    expect 0                   expect 1
+======= ===== ========================== ==========================
+
+Within an element each read expects the complement of the read before it. Only the first read of
+elements 2 and 4 (word 0 and word 255) expects the same value as the last read of the element before.
+``RESET_TCLK`` stops a running test, and each word that the current element has written then holds
+what that element writes, while every other word keeps what the element before wrote.
+
+The test catches the faults that March C- covers (stuck-at, transition and coupling faults, and address
+decoder faults), and an SRAM whose read does not fire at any word. Such an SRAM holds its output at the
+previous read, which the row stripe expects to differ.
+
+Release 1.0 used solid backgrounds, in which a write of 0 or 1 stored that value in every bit. Each read
+of an element then expected the value that the read before it had returned, so an SRAM whose read did
+not fire at a word other than 0 and 255 passed the release 1.0 test.
 
 Test mode
 ---------

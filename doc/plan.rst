@@ -130,6 +130,32 @@ access two clocks after the select rises. Each wrapper also gates the enable of 
 select, which keeps a functional access off the macro at the edge where ``A_BIST_EN`` changes and lets
 each mode time only its own port.
 
+Memory test
+~~~~~~~~~~~
+
+``tg_mbist`` runs March C- on all seven SRAMs through their BIST ports. In release 1.1 it writes a
+row-stripe background. The value that an element writes, and the value that its reads expect, is the
+element's March value XORed with the lowest bit of the word address, in every bit of the word. The
+XOR sits at the pattern register (``bist_pattern``), from which the expected value is also taken, so
+writes and expected reads cannot disagree. The interface lists the values at even and odd words.
+
+The stripe only swaps 0 and 1 in the odd words, so the test keeps March C-'s cover of stuck-at,
+transition, coupling and address decoder faults. It also catches an SRAM whose read does not fire at
+any word. The BIST port reads only in read operations, so the SRAM output holds the last read across
+writes, and within an element every read expects the complement of the read before it.
+
+Release 1.0 used solid backgrounds, with every bit of every word at the element's March value. Each
+read of an element expected what the read before it had returned, so an SRAM whose read did not fire
+passed at every word but 0 and 255, which are read first after the expected value changes. In the
+layout the XOR is built from a spare ``sg13g2_mux2_1`` and ``sg13g2_inv_2``, so release 1.1 changes
+only the metal of release 1.0.
+
+The memory test runs on a clock gated from ``tclk``. Its enable register follows ``mbist_select``, a
+pending start, a running test and the wait for the last compare, one clock late. The gate therefore
+passes no ``tclk`` pulse from the second rising edge after all four are low, except in test mode,
+where ``test_mode_synced`` holds it open. An assertion in ``tg_mbist`` checks this at every rising
+edge of ``tclk`` in every bench run.
+
 Pipeline and latency
 --------------------
 
