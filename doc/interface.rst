@@ -434,8 +434,8 @@ The memory test runs a March C- test (10 operations per word) on all seven SRAMs
 ``tclk`` rate through their BIST ports. To run it you set ``MBIST_SELECT``, write ``MBIST_START``, wait
 until ``DONE`` is 1 (about 2,600 timing clocks) and read ``FAIL``, then clear ``MBIST_SELECT`` and load
 the tables again. The SRAMs allow no access in the clock before or after their BIST enable changes, so the
-test starts its first access two clocks after ``MBIST_SELECT`` is set, and ``MBIST_START`` written
-earlier waits for that.
+test waits a few clocks after ``MBIST_SELECT`` is set before its first access (the plan gives the count),
+and ``MBIST_START`` written earlier waits for that.
 
 The elements are those of March C-, in address order up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
 down (r1, w0) and up (r0). The background is a row stripe. A write of 0 stores the lowest bit of the word

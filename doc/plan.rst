@@ -125,10 +125,9 @@ Memory test select
 The MBIST select register hands the seven SRAMs to the memory test. Each wrapper registers the select
 into ``A_BIST_EN`` one clock late, and the SRAMs allow no access in the clock before or after
 ``A_BIST_EN`` changes. Functional accesses (prefetch reads and table accesses) are therefore held off
-the SRAMs while the select is 1 and for two clocks after it falls, and the memory test makes its first
-access two clocks after the select rises. Each wrapper also gates the enable of each port with the
-select, which keeps a functional access off the macro at the edge where ``A_BIST_EN`` changes and lets
-each mode time only its own port.
+the SRAMs while the select is 1 and for two clocks after it falls. Each wrapper also gates the enable
+of each port with the select, which keeps a functional access off the macro at the edge where
+``A_BIST_EN`` changes and lets each mode time only its own port.
 
 Memory test
 ~~~~~~~~~~~
@@ -141,8 +140,10 @@ writes and expected reads cannot disagree. The interface lists the values at eve
 
 The stripe only swaps 0 and 1 in the odd words, so the test keeps March C-'s cover of stuck-at,
 transition, coupling and address decoder faults. It also catches an SRAM whose read does not fire at
-any word. The BIST port reads only in read operations, so the SRAM output holds the last read across
-writes, and within an element every read expects the complement of the read before it.
+any word. ``A_BIST_REN`` is low in every write of the test, so the SRAM output holds the last read
+across writes, and within an element every read expects the complement of the read before it. A write
+that also read would leave the written value on the output. In elements 1 to 4 that is the value that
+the next word's read expects, so a read that does not fire would then be caught in element 5 alone.
 
 Release 1.0 used solid backgrounds, with every bit of every word at the element's March value. Each
 read of an element expected what the read before it had returned, so an SRAM whose read did not fire
@@ -155,6 +156,20 @@ pending start, a running test and the wait for the last compare, one clock late.
 passes no ``tclk`` pulse from the second rising edge after all four are low, except in test mode,
 where ``test_mode_synced`` holds it open. An assertion in ``tg_mbist`` checks this at every rising
 edge of ``tclk`` in every bench run.
+
+The test's first access is timed from the rise of ``A_BIST_EN``. Because the wrappers register the select
+into ``A_BIST_EN`` one clock late and the SRAMs take no access next to that change, at least the first
+rising edge of ``tclk`` with ``A_BIST_EN`` high must pass without an access. When one write sets
+``MBIST_SELECT`` and ``MBIST_START``, the first access is taken at exactly the fourth rising edge of
+``tclk`` after ``A_BIST_EN`` rises. The gate's enable register follows the select at the same edge as
+``A_BIST_EN``, so the test clock's first edge is the first rising edge after the change. The test
+registers the select on that edge, starts running at the second, launches its first operation at the
+third, and the wrapper's falling-edge register presents it to the SRAMs at the fourth. A start that
+waits for ``MBIST_SELECT`` has already opened the gate, so the test registers the select at the edge
+where ``A_BIST_EN`` changes, and the first access comes at exactly the third rising edge. A gate held
+open therefore moves the first access of a combined write from the fourth edge to the third. From its
+first access the test makes 2,560 accesses, 10 for each of the 256 words, at consecutive rising edges
+of ``tclk``. The testbench's SRAM model counts these edges at every SRAM in each memory test.
 
 Pipeline and latency
 --------------------

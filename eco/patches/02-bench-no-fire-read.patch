@@ -23,7 +23,15 @@
  
      note("memory test stopped by RESET_TCLK");
      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
-@@ -2051,68 +2056,86 @@
+@@ -2047,73 +2052,114 @@
+     expect_register(REG_CTRL, CTRL_MBIST_SELECT, 16'h0037, "CTRL after RESET_TCLK in the memory test");
+     spi_write(REG_CTRL, 16'h0000);
+ 
++    // Forget the stopped test's accesses at the SRAM pins
++    sram_fault_pkg::bist_lead.delete();
++    sram_fault_pkg::bist_length.delete();
++
+     // Sample every table on both sides of each address bit 6 and 7 boundary
      for (int table_index = 0; table_index < 7; table_index++) begin
        ones = (table_width(table_index) == 64) ? '1 : (64'd1 << table_width(table_index)) - 64'd1;
        changes = 0;
@@ -55,6 +63,24 @@
      end
    endtask
  
++  // Check the memory test at the SRAM pins
++  // Every SRAM must make one unbroken run of 10 accesses per word, the first of them at rising edge lead after
++  // A_BIST_EN rose (0 when A_BIST_EN stayed high).
++  function automatic void expect_bist_timing(string label, int lead);
++    check(sram_fault_pkg::bist_length.size() == 7 && sram_fault_pkg::bist_lead.size() == (lead > 0 ? 7 : 0),
++          $sformatf("%s: %0d SRAMs ran the memory test, %0d of them after A_BIST_EN rose", label,
++                    sram_fault_pkg::bist_length.size(), sram_fault_pkg::bist_lead.size()));
++    foreach (sram_fault_pkg::bist_length[path])
++      check(sram_fault_pkg::bist_length[path] == 2560, $sformatf("%s: %s made %0d memory test accesses in a row, not 2560",
++                                                              label, path, sram_fault_pkg::bist_length[path]));
++    foreach (sram_fault_pkg::bist_lead[path])
++      check(sram_fault_pkg::bist_lead[path] == lead,
++            $sformatf("%s: %s took its first memory test access at rising edge %0d after A_BIST_EN rose, not %0d", label,
++                      path, sram_fault_pkg::bist_lead[path], lead));
++    sram_fault_pkg::bist_lead.delete();
++    sram_fault_pkg::bist_length.delete();
++  endfunction
++
 +  // Run the memory test once and check its result
 +  task automatic mbist_expect(bit [6:0] expected, string fault);
 +    bit [15:0] value;
@@ -66,6 +92,8 @@
 +    check(value[1:0] == 2'b10 && value[8:2] == expected,
 +          $sformatf("MBIST_STATUS %04h with %s, expected DONE and FAIL %07b", value, fault, expected));
 +    note($sformatf("memory test with %s: MBIST_STATUS %04h", fault, value));
++    spi_write(REG_CTRL, 16'h0000);
++    expect_bist_timing(fault, 4);
 +  endtask
 +
    // Run the memory test with one fault in one SRAM model at a time, then with none
@@ -108,6 +136,15 @@
 -      end else begin
 -        sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_NONE;
 -      end
+-
+-      // Run the test and read the result
+-      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
+-      value = 16'd0;
+-      for (int poll = 0; poll < 40 && value[1] == 1'b0; poll++)
+-        spi_read(REG_MBIST_STATUS, value);
+-      check(value[1:0] == 2'b10 && value[8:2] == expected,
+-            $sformatf("MBIST_STATUS %04h with %s, expected DONE and FAIL %07b", value, fault, expected));
+-      note($sformatf("memory test with %s: MBIST_STATUS %04h", fault, value));
 +      sram_fault_pkg::fault_instance = names[table_index];
 +      sram_fault_pkg::fault_kind = 1 + table_index % 3;
 +      sram_fault_pkg::fault_address = int'($urandom_range(1, 254));
@@ -123,15 +160,7 @@
 +      endcase
 +      mbist_expect(7'(1 << table_index), $sformatf("%s in %s", fault, names[table_index]));
 +    end
- 
--      // Run the test and read the result
--      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
--      value = 16'd0;
--      for (int poll = 0; poll < 40 && value[1] == 1'b0; poll++)
--        spi_read(REG_MBIST_STATUS, value);
--      check(value[1:0] == 2'b10 && value[8:2] == expected,
--            $sformatf("MBIST_STATUS %04h with %s, expected DONE and FAIL %07b", value, fault, expected));
--      note($sformatf("memory test with %s: MBIST_STATUS %04h", fault, value));
++
 +    // Leave the reads of one inner word unfired in a 256x64, a 256x32 and a 256x16 SRAM
 +    foreach (unfired_tables[item]) begin
 +      sram_fault_pkg::fault_instance = names[unfired_tables[item]];
@@ -142,10 +171,49 @@
      end
  
      sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_NONE;
+-    spi_write(REG_CTRL, 16'h0000);
 +    mbist_expect(7'd0, "no fault");
-     spi_write(REG_CTRL, 16'h0000);
      expect_register(REG_CTRL, 16'h0000, 16'h0037, "CTRL after the faulty SRAM tests");
    endtask
+ 
+@@ -2150,6 +2196,7 @@
+       check(value[1] == 1'b1 && value[0] == 1'b0, $sformatf("MBIST_STATUS %04h, the test did not finish", value));
+       check(value[8:2] == 7'd0, $sformatf("MBIST_STATUS %04h, FAIL bits %07b", value, value[8:2]));
+       note($sformatf("MBIST round %0d: status %04h", round, value));
++      expect_bist_timing($sformatf("MBIST round %0d", round), round == 0 ? 4 : 0);
+       if (round == 1)
+         expect_register(REG_TABLE_COMMAND, 16'h8000, 16'h8000, "TABLE_COMMAND pending after the memory test");
+     end
+@@ -2162,6 +2209,18 @@
+     table_read(3, 8'h42, word);
+     check(word == 64'h1234, $sformatf("table 3 set 0x42 reads %016h, the write held under MBIST_SELECT was lost", word));
+ 
++    // A start written before the select waits for it
++    spi_write(REG_CTRL, CTRL_MBIST_START);
++    expect_register(REG_MBIST_STATUS, 16'h0001, 16'h0001, "MBIST_STATUS with MBIST_START waiting for MBIST_SELECT");
++    spi_write(REG_CTRL, CTRL_MBIST_SELECT);
++    value = 16'd0;
++    for (int poll = 0; poll < 40 && value[1] == 1'b0; poll++)
++      spi_read(REG_MBIST_STATUS, value);
++    check(value[1:0] == 2'b10 && value[8:2] == 7'd0,
++          $sformatf("MBIST_STATUS %04h after a start that waited for MBIST_SELECT", value));
++    spi_write(REG_CTRL, 16'h0000);
++    expect_bist_timing("start before the select", 3);
++
+     stop_mbist_with_reset();
+     mbist_with_faults();
+ 
+@@ -2694,6 +2753,10 @@
+     check(sram_fault_pkg::rule_violations == 0, $sformatf("%0d SRAM accesses next to an A_BIST_EN change, first at %s",
+                                                           sram_fault_pkg::rule_violations, sram_fault_pkg::first_violation));
+ 
++    // No memory test write may read, so that the SRAM output keeps the last read
++    check(sram_fault_pkg::write_reads == 0, $sformatf("%0d memory test writes with A_BIST_REN high, first at %s",
++                                                      sram_fault_pkg::write_reads, sram_fault_pkg::first_write_read));
++
+     $display("SUMMARY test=%s checks=%0d errors=%0d frames=%0d tclk=%0d", test_name, checks, errors, frames, tclk_count);
+     if (errors == 0 && checks > 0)
+       $display("BENCH PASS");
 --- a/tb/sram_fault_model.sv
 +++ b/tb/sram_fault_model.sv
 @@ -7,6 +7,7 @@
@@ -156,7 +224,35 @@
  
    // The model whose instance path contains fault_instance takes the fault
    int    fault_kind = FAULT_NONE;
-@@ -96,7 +97,9 @@
+@@ -21,6 +22,16 @@
+   int    rule_violations = 0;
+   string first_violation = "";
+ 
++  // Memory test timing at the pins of each model, by instance path
++  // bist_lead is the count of rising edges from A_BIST_EN rising to the first BIST access, that edge included,
++  // and bist_length the number of BIST accesses in the last unbroken run.
++  int    bist_lead [string];
++  int    bist_length [string];
++
++  // BIST writes with A_BIST_REN high, checked while watch is 1
++  int    write_reads = 0;
++  string first_write_read = "";
++
+   function automatic bit path_has(string path, string part);
+     if (part.len() == 0 || part.len() > path.len())
+       return 1'b0;
+@@ -71,6 +82,10 @@
+   string path;
+   bit    bist_enable_before;
+   bit    access_before;
++  bit    bist_enable_last;
++  bit    lead_open;
++  int    enable_rises;
++  int    access_run;
+ 
+   initial path = $sformatf("%m");
+ 
+@@ -96,12 +111,40 @@
      // Force a stuck cell on the word as it is read
      if (has_fault(sram_fault_pkg::FAULT_STUCK_BIT) && target == sram_fault_pkg::fault_address)
        word[sram_fault_pkg::fault_bit % P_DATA_WIDTH] = sram_fault_pkg::fault_value;
@@ -167,3 +263,34 @@
        read_register <= word;
    end
  
+   assign A_DOUT = read_register;
+ 
++  // Record the memory test's timing and check that its writes do not read
++  always @(posedge A_BIST_CLK) begin
++    if (A_BIST_EN === 1'b1) begin
++      enable_rises = bist_enable_last ? enable_rises + 1 : 1;
++      lead_open = bist_enable_last ? lead_open : 1'b1;
++      if (A_BIST_MEN === 1'b1) begin
++        if (lead_open)
++          sram_fault_pkg::bist_lead[path] = enable_rises;
++        lead_open = 1'b0;
++        access_run++;
++        if (sram_fault_pkg::watch && A_BIST_WEN === 1'b1 && A_BIST_REN !== 1'b0) begin
++          sram_fault_pkg::write_reads++;
++          if (sram_fault_pkg::write_reads == 1)
++            sram_fault_pkg::first_write_read = $sformatf("%0t: %s writes word %0d with A_BIST_REN %b", $time, path,
++                                                         A_BIST_ADDR, A_BIST_REN);
++        end
++      end
++    end
++    if (A_BIST_MEN !== 1'b1 || A_BIST_EN !== 1'b1) begin
++      if (access_run > 0)
++        sram_fault_pkg::bist_length[path] = access_run;
++      access_run = 0;
++    end
++    bist_enable_last = A_BIST_EN === 1'b1;
++  end
++
+   // Check that no access meets a change of A_BIST_EN
+   // An access is taken at a clock edge, so the edges on both sides of a change must be idle on both ports.
+   always @(posedge A_CLK) begin
