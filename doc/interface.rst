@@ -215,8 +215,8 @@ n of the time base, counted from the release of the ``tclk`` domain reset, is an
 even.
 
 While the ``tclk`` domain is in reset, both channels' data pads are 0 but for the parity bit, which is 1,
-and ``ev*_clk`` stays low. After release the first beat is launched in timing clock 3 and carries
-clocks 0 and 1.
+and ``ev*_clk`` stays low. After release ``ev*_clk`` first rises in the middle of clock 0, and the first
+beat is launched in timing clock 3 and carries clocks 0 and 1.
 
 SPI
 ---
@@ -422,6 +422,13 @@ Reset                      Effect
 ``RESET_BCLK``             Resets the vector receiver and the FIFO. The ``tclk`` logic keeps running, and
                            the pattern underruns once the sets already prefetched are used.
 ========================== ==============================================================================
+
+The registers that ``RESET_TCLK`` clears are still held in reset at the rising edge that begins clock 0,
+so they take a write only from clock 1 on. ``MBIST_SELECT`` is not reset and takes every write. A write of
+``MBIST_SELECT`` and ``MBIST_START`` during the sequence therefore starts no memory test if
+``MBIST_SELECT`` holds the new value from clock 0 or earlier, and starts it if from clock 1 on. At the
+specified ``bclk`` period the reset ends long before the next frame, so this is seen only with a slower
+``bclk``.
 
 During either reset ``vec_stall`` is high. It rises on a ``bclk`` edge before the FIFO is cleared and
 falls once the FIFO is empty on both sides. The first vector offered after ``vec_stall`` falls is

@@ -1,6 +1,22 @@
 --- a/tb/beas_tg_tb.sv
 +++ b/tb/beas_tg_tb.sv
-@@ -2023,15 +2023,20 @@
+@@ -615,6 +615,7 @@
+   bit        ev_changed [2] = '{1'b0, 1'b0};
+   bit        ev_idle_checked [2] = '{1'b0, 1'b0};
+   int        ev_stops [2] = '{0, 0};
++  realtime   ev_restart [2] = '{0.0, 0.0};
+ 
+   function automatic void ev_change(int channel);
+     if (!ev_changed[channel])
+@@ -632,6 +633,7 @@
+         gap = $realtime - ev_last_rise[channel];
+         if (gap > 2.0 * tclk_period + 0.002) begin
+           ev_stops[channel]++;
++          ev_restart[channel] = $realtime;
+           check(ev_stop_allowed || $realtime < ev_stop_grace, $sformatf("ev%0d_clk stopped for %.3f ns outside a tclk reset", channel, gap));
+         end else begin
+           check(gap > 2.0 * tclk_period - 0.002, $sformatf("ev%0d_clk period %.3f ns", channel, gap));
+@@ -2023,15 +2025,20 @@
    endtask
  
    // Stop a memory test with RESET_TCLK and read the half-tested tables through the functional port
@@ -23,7 +39,7 @@
  
      note("memory test stopped by RESET_TCLK");
      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
-@@ -2047,73 +2052,114 @@
+@@ -2047,73 +2054,114 @@
      expect_register(REG_CTRL, CTRL_MBIST_SELECT, 16'h0037, "CTRL after RESET_TCLK in the memory test");
      spi_write(REG_CTRL, 16'h0000);
  
@@ -136,15 +152,6 @@
 -      end else begin
 -        sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_NONE;
 -      end
--
--      // Run the test and read the result
--      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
--      value = 16'd0;
--      for (int poll = 0; poll < 40 && value[1] == 1'b0; poll++)
--        spi_read(REG_MBIST_STATUS, value);
--      check(value[1:0] == 2'b10 && value[8:2] == expected,
--            $sformatf("MBIST_STATUS %04h with %s, expected DONE and FAIL %07b", value, fault, expected));
--      note($sformatf("memory test with %s: MBIST_STATUS %04h", fault, value));
 +      sram_fault_pkg::fault_instance = names[table_index];
 +      sram_fault_pkg::fault_kind = 1 + table_index % 3;
 +      sram_fault_pkg::fault_address = int'($urandom_range(1, 254));
@@ -160,7 +167,15 @@
 +      endcase
 +      mbist_expect(7'(1 << table_index), $sformatf("%s in %s", fault, names[table_index]));
 +    end
-+
+ 
+-      // Run the test and read the result
+-      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
+-      value = 16'd0;
+-      for (int poll = 0; poll < 40 && value[1] == 1'b0; poll++)
+-        spi_read(REG_MBIST_STATUS, value);
+-      check(value[1:0] == 2'b10 && value[8:2] == expected,
+-            $sformatf("MBIST_STATUS %04h with %s, expected DONE and FAIL %07b", value, fault, expected));
+-      note($sformatf("memory test with %s: MBIST_STATUS %04h", fault, value));
 +    // Leave the reads of one inner word unfired in a 256x64, a 256x32 and a 256x16 SRAM
 +    foreach (unfired_tables[item]) begin
 +      sram_fault_pkg::fault_instance = names[unfired_tables[item]];
@@ -176,7 +191,7 @@
      expect_register(REG_CTRL, 16'h0000, 16'h0037, "CTRL after the faulty SRAM tests");
    endtask
  
-@@ -2150,6 +2196,7 @@
+@@ -2150,6 +2198,7 @@
        check(value[1] == 1'b1 && value[0] == 1'b0, $sformatf("MBIST_STATUS %04h, the test did not finish", value));
        check(value[8:2] == 7'd0, $sformatf("MBIST_STATUS %04h, FAIL bits %07b", value, value[8:2]));
        note($sformatf("MBIST round %0d: status %04h", round, value));
@@ -184,7 +199,7 @@
        if (round == 1)
          expect_register(REG_TABLE_COMMAND, 16'h8000, 16'h8000, "TABLE_COMMAND pending after the memory test");
      end
-@@ -2162,6 +2209,18 @@
+@@ -2162,6 +2211,18 @@
      table_read(3, 8'h42, word);
      check(word == 64'h1234, $sformatf("table 3 set 0x42 reads %016h, the write held under MBIST_SELECT was lost", word));
  
@@ -203,7 +218,80 @@
      stop_mbist_with_reset();
      mbist_with_faults();
  
-@@ -2694,6 +2753,10 @@
+@@ -2500,6 +2561,64 @@
+     expect_stream("pattern after test mode", first, captured.size());
+   endtask
+ 
++  // Write MBIST_START across the release of a tclk domain reset
++  // A slow bclk holds the reset until its flush has passed two bclk edges, so the start frame that follows the
++  // reset frame can be moved across the release one tclk at a time. The release is found from the first
++  // forwarded clock after it, and the clock in which the write takes effect from the SRAMs' A_BIST_EN.
++  task automatic start_across_reset_release();
++    realtime edge_32;
++    realtime began;
++    int start_clock;
++    bit started;
++    bit [15:0] value;
++    bit clocks_seen [int];
++
++    note("MBIST_START across the release of a tclk reset");
++    bclk_half = 750.0;
++    wait_bclk(2);
++    ev_stop_allowed = 1'b1;
++    for (int step = 0; step < 4; step++) begin
++      // Aim rising edge 32 of the start frame just after the reset's second bclk edge, a clock later each step
++      // A frame's rising edge 32 comes 1,260 ns after it begins.
++      wait_bclk(1);
++      began = $realtime;
++      spi_write(REG_CTRL, CTRL_RESET_TCLK);
++      edge_32 = began + 4.0 * bclk_half;
++      edge_32 = tclk_last_rise + ($ceil((edge_32 - tclk_last_rise) / tclk_period) + real'(step)) * tclk_period + tclk_half;
++      #(edge_32 - 1260.0 - $realtime);
++      spi_write(REG_CTRL, CTRL_MBIST_SELECT | CTRL_MBIST_START);
++
++      // Wait for the reset to end, then see whether the test runs
++      value = CTRL_RESET_TCLK;
++      for (int polls = 0; polls < 10 && value[0]; polls++)
++        spi_read(REG_CTRL, value);
++      check(value[0] == 1'b0, $sformatf("CTRL %04h, RESET_TCLK did not end with bclk at 1500 ns", value));
++      spi_read(REG_MBIST_STATUS, value);
++      started = value[0] || value[1];
++      check(ev_restart[0] > began && sram_fault_pkg::bist_enable_rise > began, "no ev0_clk or A_BIST_EN rise after the reset");
++
++      // Count from clock 0, in whose middle ev0_clk first rises, to the clock in which MBIST_SELECT took its
++      // value, two clocks before the SRAMs see A_BIST_EN high
++      start_clock = int'($floor((sram_fault_pkg::bist_enable_rise - ev_restart[0]) / tclk_period - 1.5 + 0.5));
++      clocks_seen[start_clock] = 1'b1;
++      check(started == (start_clock >= 1), $sformatf("MBIST_STATUS %04h after MBIST_START took effect in clock %0d after a tclk reset",
++                                                     value, start_clock));
++      note($sformatf("MBIST_START in clock %0d after the release: MBIST_STATUS %04h", start_clock, value));
++
++      // Let a test finish, then release the SRAMs
++      for (int poll = 0; poll < 40 && value[0]; poll++)
++        spi_read(REG_MBIST_STATUS, value);
++      check(value[0] == 1'b0 && value[8:2] == 7'd0, $sformatf("MBIST_STATUS %04h after a start at a tclk reset", value));
++      spi_write(REG_CTRL, 16'h0000);
++      if (started)
++        expect_bist_timing($sformatf("start in clock %0d after a tclk reset", start_clock), 4);
++    end
++    check(clocks_seen.exists(0) && clocks_seen.exists(1), "no MBIST_START took effect in clock 0 or in clock 1 after a tclk reset");
++    ev_stop_allowed = 1'b0;
++    bclk_half = bclk_period / 2.0;
++    wait_bclk(2);
++  endtask
++
+   task automatic run_resets();
+     timing_set_t set;
+     int old_first;
+@@ -2618,6 +2737,7 @@
+     wait_bclk(2);
+ 
+     reset_pulse_in_test_mode();
++    start_across_reset_release();
+   endtask
+ 
+   // Run selection
+@@ -2694,6 +2814,10 @@
      check(sram_fault_pkg::rule_violations == 0, $sformatf("%0d SRAM accesses next to an A_BIST_EN change, first at %s",
                                                            sram_fault_pkg::rule_violations, sram_fault_pkg::first_violation));
  
@@ -224,7 +312,7 @@
  
    // The model whose instance path contains fault_instance takes the fault
    int    fault_kind = FAULT_NONE;
-@@ -21,6 +22,16 @@
+@@ -21,6 +22,19 @@
    int    rule_violations = 0;
    string first_violation = "";
  
@@ -234,6 +322,9 @@
 +  int    bist_lead [string];
 +  int    bist_length [string];
 +
++  // Time of the first rising edge at which a model saw A_BIST_EN high after it was low
++  realtime bist_enable_rise = 0.0;
++
 +  // BIST writes with A_BIST_REN high, checked while watch is 1
 +  int    write_reads = 0;
 +  string first_write_read = "";
@@ -241,7 +332,7 @@
    function automatic bit path_has(string path, string part);
      if (part.len() == 0 || part.len() > path.len())
        return 1'b0;
-@@ -71,6 +82,10 @@
+@@ -71,6 +85,10 @@
    string path;
    bit    bist_enable_before;
    bit    access_before;
@@ -252,7 +343,7 @@
  
    initial path = $sformatf("%m");
  
-@@ -96,12 +111,40 @@
+@@ -96,12 +114,42 @@
      // Force a stuck cell on the word as it is read
      if (has_fault(sram_fault_pkg::FAULT_STUCK_BIT) && target == sram_fault_pkg::fault_address)
        word[sram_fault_pkg::fault_bit % P_DATA_WIDTH] = sram_fault_pkg::fault_value;
@@ -269,6 +360,8 @@
 +  always @(posedge A_BIST_CLK) begin
 +    if (A_BIST_EN === 1'b1) begin
 +      enable_rises = bist_enable_last ? enable_rises + 1 : 1;
++      if (!bist_enable_last)
++        sram_fault_pkg::bist_enable_rise = $realtime;
 +      lead_open = bist_enable_last ? lead_open : 1'b1;
 +      if (A_BIST_MEN === 1'b1) begin
 +        if (lead_open)
