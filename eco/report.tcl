@@ -40,7 +40,7 @@ set block [ord::get_db_block]
 # Find the registers around the pattern register
 proc find_register {pattern} {
   foreach cell [get_cells *] {
-    if {[regexp $pattern [get_full_name $cell]] && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    if {[regexp $pattern [get_full_name $cell]] && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
       return $cell
     }
   }
