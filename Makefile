@@ -17,7 +17,7 @@ include eco/eco.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
         scan-shift scan-shift-faults check-spares spare-map half-clock-paths check-decap check-bclk-insertion check-current-density \
-        signoff signoff-base clean
+        check-base-xor check-base-xor-faults signoff signoff-base clean
 
 # Function checks on the RTL: lock, design, testbench and mutants
 bench:
@@ -71,6 +71,15 @@ check-bclk-insertion: $(BEAS_BUILD)/6_final.odb
 check-current-density: $(BEAS_BUILD)/6_final.odb
 	test -d $(SIGNOFF_OUT)/ir || signoff run $(CONFIG) --only power,ir -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
 	python3 scripts/check_current_density.py --current-dir $(SIGNOFF_OUT)/ir --odb $(BEAS_BUILD)/6_final.odb
+
+# Layers below Metal1 of a metal-only ECO's layout against the layout it started from
+check-base-xor:
+	@test -n "$(BASE_GDS)" -a -n "$(ECO_GDS)" || { echo "check-base-xor: FAIL set BASE_GDS and ECO_GDS"; exit 1; }
+	$(PYTHON_EXE) scripts/check_base_xor.py $(BASE_GDS) $(ECO_GDS)
+
+check-base-xor-faults:
+	@test -n "$(BASE_GDS)" || { echo "check-base-xor-faults: FAIL set BASE_GDS"; exit 1; }
+	tests/checks/base_xor.sh $(BASE_GDS) build/checks/base_xor
 
 # Survey of the half-clock paths on sign-off's slow parasitics, in func and mbist
 half-clock-paths: $(BEAS_BUILD)/6_final.odb
