@@ -31,8 +31,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Sort the standard cells
 # Ties hold the spare inputs low and are counted with the logic, not as spares.
 set cells 0
-set spares {}
-set clusters [dict create]
+set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -41,10 +40,57 @@ foreach inst [$block getInsts] {
   }
   incr cells
   if {[regexp {^spare_(\d+)_} [$inst getName] -> index] && ![string match sg13g2_tie* $name]} {
+    lappend candidates [list $index $inst]
+  }
+}
+
+# Set apart the spare cells that an ECO has taken into use
+# A spare counts only while every input is on a tie net and no output drives a load. A cell in use
+# must be named in BEAS_SPARES_IN_USE, so an unplanned connection still fails.
+set spares {}
+set clusters [dict create]
+set in_use [dict create]
+set untied 0
+set used 0
+foreach candidate $candidates {
+  lassign $candidate index inst
+  set inputs {}
+  set outputs {}
+  set open 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        incr untied
+        set open 1
+        fail "[$inst getName]/$pin is not tied off"
+        continue
+      }
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        incr untied
+        lappend inputs "$pin on [$net getName]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      incr used
+      lappend outputs "$pin drives [$net getName]"
+    }
+  }
+  set pins [concat [lsort $inputs] [lsort $outputs]]
+  if {[llength $pins] > 0} {
+    dict set in_use [$inst getName] $pins
+  } elseif {!$open} {
     lappend spares $inst
     dict lappend clusters $index $inst
   }
 }
+
 set share [expr {$cells ? 100.0 * [llength $spares] / $cells : 0.0}]
 puts [format "check_spares: %d spare gates and flops in %d clusters, %d standard cells without fill and decap, %.2f%%" \
   [llength $spares] [dict size $clusters] $cells $share]
@@ -69,32 +115,23 @@ dict for {index members} $clusters {
 }
 puts "check_spares: $flop_clusters clusters hold both gates and flops"
 
-# Check that every input is tied and no output is used
-set untied 0
-set used 0
-foreach inst $spares {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set net [$iterm getNet]
-      set tied 0
-      if {$net ne "NULL"} {
-        foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-            set tied 1
-          }
-        }
-      }
-      if {!$tied} {
-        incr untied
-        fail "[$inst getName]/[[$iterm getMTerm] getName] is not tied off"
-      }
-    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-      incr used
-      fail "[$inst getName]/[[$iterm getMTerm] getName] drives other cells"
-    }
+# Check the cells in use against the expected list
+puts "check_spares: $untied untied inputs, $used used outputs"
+set expected [expr {[info exists ::env(BEAS_SPARES_IN_USE)] ? $::env(BEAS_SPARES_IN_USE) : {}}]
+dict for {name pins} $in_use {
+  puts "check_spares: in use $name: [join $pins {, }]"
+  if {$name ni $expected} {
+    fail "$name is in use, but BEAS_SPARES_IN_USE does not name it"
   }
 }
-puts "check_spares: $untied untied inputs, $used used outputs"
+foreach name $expected {
+  if {![dict exists $in_use $name]} {
+    fail "$name is named in BEAS_SPARES_IN_USE, but is not a spare cell in use"
+  }
+}
+if {[dict size $in_use] > 0} {
+  puts "check_spares: [dict size $in_use] spare cells in use, not counted as spares"
+}
 
 # Measure each flop's distance to the nearest spare
 set points {}

@@ -43,8 +43,20 @@ proc input_source {iterm} {
   return "in use on [$net getName]"
 }
 
+# Tell whether an output drives a load
+proc output_load {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+    return [$net getName]
+  }
+  return ""
+}
+
 # Build one row per cluster
+# A cell counts as a spare only while every input is tied and no output drives a load. A cell that
+# an ECO has taken into use still counts towards the cluster's position but is listed apart.
 set rows {}
+set used_rows {}
 set cell_total 0
 set gate_total 0
 set held_gates 0
@@ -68,8 +80,43 @@ foreach index [lsort -integer [dict keys $clusters]] {
     if {[string match sg13g2_tie* [$master getName]]} {
       continue
     }
-    dict incr kinds [string range [$master getName] 7 end]
     set masters([$master getName]) $master
+    set inputs {}
+    set outputs {}
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] || ([$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "CLOCK")} {
+        set source [input_source $iterm]
+        lappend inputs [list $pin $source]
+        if {![string match {tied by *} $source]} {
+          incr used_inputs
+          set in_use 1
+        }
+      } elseif {[$iterm isOutputSignal] && [output_load $iterm] ne ""} {
+        incr used_outputs
+        set in_use 1
+        lappend outputs "$pin on [output_load $iterm]"
+      }
+    }
+    set kind [string range [$master getName] 7 end]
+    if {$in_use} {
+      set pins {}
+      foreach input [lsort -index 0 $inputs] {
+        lassign $input pin source
+        if {[string match {tied by *} $source]} {
+          lappend pins "$pin tied"
+        } else {
+          lappend pins "$pin [string map {{in use on} on} $source]"
+        }
+      }
+      if {[llength $outputs] == 0} {
+        lappend outputs none
+      }
+      lappend used_rows [list [$inst getName] $kind [join $pins ", "] [join [lsort $outputs] ", "]]
+      continue
+    }
+    dict incr kinds $kind
     incr cell_total
     if {[$master isSequential]} {
       incr held_flops [$inst isDoNotTouch]
@@ -77,16 +124,8 @@ foreach index [lsort -integer [dict keys $clusters]] {
       incr gate_total
       incr held_gates [$inst isDoNotTouch]
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || ([$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "CLOCK")} {
-        set source [input_source $iterm]
-        dict incr sources $source
-        if {![string match {tied by *} $source]} {
-          incr used_inputs
-        }
-      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-        incr used_outputs
-      }
+    foreach input $inputs {
+      dict incr sources [lindex $input 1]
     }
   }
   set contents {}
@@ -101,6 +140,10 @@ foreach index [lsort -integer [dict keys $clusters]] {
     [join $contents ", "] [join $ties ", "]]
 }
 puts "spare_map: [llength $rows] clusters, $cell_total spare cells, $used_inputs inputs and $used_outputs outputs in use"
+set used_rows [lsort -dictionary -index 0 $used_rows]
+if {[llength $used_rows] > 0} {
+  puts "spare_map: [llength $used_rows] cells in use: [join [lmap row $used_rows {lindex $row 0}] {, }]"
+}
 
 # Write a simple table sized to its widest entries
 proc write_table {channel header rows} {
@@ -143,14 +186,16 @@ puts $map ""
 puts $map "Spare cells"
 puts $map "==========="
 puts $map ""
+set unused [expr {[llength $used_rows] > 0 ? "unused " : ""}]
 puts $map "The final database (``6_final.odb``, sha256 ``[string range $digest 0 15]``) holds [llength $rows] spare"
-puts $map "clusters with $cell_total gates and flops. Each cluster is placed around its own tie cell"
+puts $map "clusters with $cell_total ${unused}gates and flops. Each cluster is placed around its own tie cell"
 puts $map "(``spare_N_tie``, ``sg13g2_tielo``), and every input of its cells, the flop's clock and reset"
 puts $map "included, is tied low through the net ``spare_N_low``. The flop is therefore held in reset."
 if {$used_inputs == 0 && $used_outputs == 0} {
   puts $map "No spare output drives a load."
 } else {
-  puts $map "An ECO has taken $used_inputs spare inputs and $used_outputs spare outputs into use."
+  puts $map "An ECO has taken [llength $used_rows] of the cells into use. They no longer count as spares and are"
+  puts $map "listed apart under Cells in use, with the nets of their pins."
 }
 puts $map ""
 if {$held_gates == $gate_total && $held_flops == 0} {
@@ -167,9 +212,26 @@ puts $map "--------"
 puts $map ""
 puts $map "The position is the centre of the cluster's cells in um, from the lower left corner of the die."
 puts $map "The cells are named without the kit's ``sg13g2_`` prefix."
-puts $map "The last column counts the inputs on each tie and names any input that an ECO has taken into use"
-puts $map "with its new net."
+if {[llength $used_rows] == 0} {
+  puts $map "The last column counts the inputs on each tie and names any input that an ECO has taken into use"
+  puts $map "with its new net."
+} else {
+  puts $map "The last column counts the inputs on each tie. The cells in use are left out of both of the last"
+  puts $map "columns."
+}
 puts $map ""
 write_table $map {Cluster {X (um)} {Y (um)} Cells Inputs} $rows
+
+# List the cells in use with the net of each pin
+if {[llength $used_rows] > 0} {
+  puts $map ""
+  puts $map "Cells in use"
+  puts $map "------------"
+  puts $map ""
+  puts $map "Each input that an ECO has taken into use is given with its new net, and each output that drives a"
+  puts $map "load with its net. An input left on its tie net is marked as tied."
+  puts $map ""
+  write_table $map {Instance Cell Inputs Outputs} $used_rows
+}
 close $map
 puts "spare_map: wrote $map_file"

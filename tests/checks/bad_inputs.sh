@@ -25,6 +25,20 @@ expect_failure() {
   fi
 }
 
+# Expect lines in a check's output
+expect_lines() {
+  local file=$1 pattern
+  shift
+  for pattern in "$@"; do
+    if grep -q -- "$pattern" "$file"; then
+      echo "bad_inputs: found in $(basename "$file"): $(grep -m1 -- "$pattern" "$file")"
+    else
+      echo "bad_inputs: MISSED $(basename "$file") (no line '$pattern')"
+      missed=$((missed + 1))
+    fi
+  done
+}
+
 # Judge board-clock insertion with ideal clocks
 expect_failure bclk_ideal "port registers outside the window" \
   env BEAS_CHECK_DB="$placed" BEAS_CLOCK_TREE=0 openroad -no_init -exit scripts/check_bclk_insertion.tcl
@@ -72,6 +86,64 @@ expect_failure spares_untied "is not tied off" \
   env BEAS_CHECK_DB="$work/spares_damaged.odb" openroad -no_init -exit scripts/check_spares.tcl
 expect_failure spares_far "flops farther than" \
   env BEAS_CHECK_DB="$work/spares_damaged.odb" openroad -no_init -exit scripts/check_spares.tcl
+
+# Take a spare inverter and mux into use as an ECO would
+# The inverter's input moves from its tie net onto a flop's data net, and its output drives the
+# mux's A1 input, so both cells must drop out of the spare count and be named with their nets.
+BEAS_CHECK_DB="$placed" BEAS_USED_DB="$work/spares_used.odb" openroad -no_init -exit > "$work/spares_use.log" 2>&1 <<'TCL'
+read_db $::env(BEAS_CHECK_DB)
+set block [ord::get_db_block]
+set signal NULL
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]] && $data ne "NULL"
+      && [$data getNet] ne "NULL" && [regexp {^[A-Za-z0-9_]+$} [[$data getNet] getName]]} {
+    set signal [$data getNet]
+    break
+  }
+}
+set inverter [$block findInst spare_0_inv]
+set mux [$block findInst spare_0_mux2]
+$inverter setDoNotTouch 0
+$mux setDoNotTouch 0
+[$block findNet spare_0_low] setDoNotTouch 0
+[$inverter findITerm A] disconnect
+[$inverter findITerm A] connect $signal
+set link [odb::dbNet_create $block eco_test_n]
+[$inverter findITerm Y] connect $link
+[$mux findITerm A1] disconnect
+[$mux findITerm A1] connect $link
+puts "spares_use: spare_0_inv/A on [$signal getName], spare_0_inv/Y drives spare_0_mux2/A1 on eco_test_n"
+write_db $::env(BEAS_USED_DB)
+TCL
+grep -q ERROR "$work/spares_use.log" && { cat "$work/spares_use.log"; exit 1; }
+signal=$(sed -n 's|^spares_use: spare_0_inv/A on \([^,]*\),.*|\1|p' "$work/spares_use.log")
+BEAS_CHECK_DB="$placed" openroad -no_init -exit scripts/check_spares.tcl > "$work/spares_clean.log" 2>&1
+spares=$(sed -n 's/^check_spares: \([0-9]*\) spare gates and flops.*/\1/p' "$work/spares_clean.log")
+echo "bad_inputs: spare_0_inv/A moved onto $signal, $spares spares before"
+
+# Judge the used cells with and without them named as planned
+expect_failure spares_in_use "is in use, but BEAS_SPARES_IN_USE does not name it" \
+  env BEAS_CHECK_DB="$work/spares_used.odb" openroad -no_init -exit scripts/check_spares.tcl
+expect_lines "$work/spares_in_use.log" "check_spares: $((spares - 2)) spare gates and flops" \
+  "in use spare_0_inv: A on $signal, Y drives eco_test_n" "in use spare_0_mux2: A1 on eco_test_n"
+expect_failure spares_unplanned "is not a spare cell in use" \
+  env BEAS_CHECK_DB="$work/spares_used.odb" BEAS_SPARES_IN_USE="spare_0_inv spare_0_mux2 spare_1_inv" \
+  openroad -no_init -exit scripts/check_spares.tcl
+if env BEAS_CHECK_DB="$work/spares_used.odb" BEAS_SPARES_IN_USE="spare_0_inv spare_0_mux2" \
+    openroad -no_init -exit scripts/check_spares.tcl > "$work/spares_planned.log" 2>&1; then
+  echo "bad_inputs: passed spares_planned: $(grep -m1 'spare gates and flops' "$work/spares_planned.log")"
+else
+  echo "bad_inputs: MISSED spares_planned (the check failed): $(grep -m1 FAIL "$work/spares_planned.log")"
+  missed=$((missed + 1))
+fi
+
+# Map the used cells
+BEAS_SPARE_DB="$work/spares_used.odb" BEAS_SPARE_MAP="$work/spares_used.rst" \
+  openroad -no_init -exit scripts/spare_map.tcl > "$work/spares_map.log" 2>&1
+expect_lines "$work/spares_used.rst" "clusters with $((spares - 2)) unused gates and flops" \
+  "^spare_0_inv  *inv_2  *A on $signal  *Y on eco_test_n" \
+  "^spare_0_mux2  *mux2_1  *A0 tied, A1 on eco_test_n, S tied  *none"
 
 # Judge decap on the placed database, which has none yet
 expect_failure decap_placed "gaps hold no decap" \
