@@ -59,11 +59,11 @@ manifest=$views/manifest.txt
   echo "Sign-off folder  $signoff_dir, verdict SIGNOFF $verdict"
   echo "Database         6_final.odb, sha256 $odb_sha, the one that sign-off judged"
   echo
-  printf '%-18s %-64s  %s\n' "View" "sha256" "Built from"
+  printf '%-22s %-64s  %s\n' "View" "sha256" "Built from"
 } > "$manifest"
 
 note() {
-  printf '%-18s %-64s  %s\n' "$1" "$(sha "$views/$1")" "$2" >> "$manifest"
+  printf '%-22s %-64s  %s\n' "$1" "$(sha "$views/$1")" "$2" >> "$manifest"
 }
 
 # Copy the GDS that DRC and LVS judged
@@ -130,12 +130,14 @@ for mode in func shift mbist; do
   note "beas_tg_$mode.sdc" "sign-off's timing/$mode/*/effective.sdc with its $converted capacitances converted from fF to pF and a set_units line for ns and pF"
 done
 
-# Write a timing model at each corner, each in a session of its own
+# Write a late and an early timing model at each corner, each corner in a session of its own
 for pair in $corner_names; do
   corner=${pair%%:*}
-  echo "views: writing the $corner timing model"
+  echo "views: writing the $corner timing models"
   session "views_$corner" env BEAS_VIEW_STEP="$corner" openroad -threads "$BEAS_THREADS" -no_init -exit "$flow/views.tcl"
-  note "beas_tg_$corner.lib" "write_timing_model of 6_final.odb at ${pair#*:}, with beas_tg_$corner.spef and the func SDC less the clock pads' driving cells, and tclk arcs to the 40 event outputs timed in the same session"
+  for model in late early; do
+    note "beas_tg_${corner}_$model.lib" "write_timing_model of 6_final.odb at ${pair#*:}, with beas_tg_$corner.spef and the func SDC less the clock pads' driving cells, its output arcs (the 40 event outputs' from tclk) timed with $model delays in the same session"
+  done
 done
 
 # Read the abstract and the netlists back in OpenROAD
@@ -148,8 +150,10 @@ done
 # Read each timing model against the netlist of its corner, then time the netlist in each mode at slow
 echo "views: reading back in OpenSTA"
 for corner in slow typ fast; do
-  session "views_read_liberty_$corner" env BEAS_VIEW_STEP=liberty BEAS_VIEW_CORNER=$corner \
-    sta -no_splash -exit "$flow/views_sta.tcl"
+  for model in late early; do
+    session "views_read_liberty_${corner}_$model" env BEAS_VIEW_STEP=liberty BEAS_VIEW_CORNER=$corner \
+      BEAS_VIEW_MODEL=$model sta -no_splash -exit "$flow/views_sta.tcl"
+  done
 done
 for mode in func shift mbist; do
   figure=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
@@ -173,7 +177,7 @@ session views_read_gds "$PYTHON_EXE" "$flow/views_gds.py" "$views/beas_tg.gds" "
 {
   echo
   echo "Read back"
-  for step in lef netlist netlist_pg liberty_slow liberty_typ liberty_fast func shift mbist gds; do
+  for step in lef netlist netlist_pg liberty_{slow,typ,fast}_{late,early} func shift mbist gds; do
     sed -n 's/^views_[a-z]*: /  /p' "$logs/views_read_$step.log"
   done
 } >> "$manifest"
