@@ -16,7 +16,7 @@ include flow/flow.mk
 include eco/eco.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
-        scan-shift scan-shift-faults check-spares spare-map half-clock-paths check-decap check-bclk-insertion check-current-density \
+        check-bad-models scan-shift scan-shift-faults check-spares spare-map half-clock-paths check-decap check-bclk-insertion check-current-density \
         check-base-xor check-base-xor-faults signoff signoff-base clean
 
 # Function checks on the RTL: lock, design, testbench and mutants
@@ -51,6 +51,10 @@ xsim:
 # The project's own checks on damaged inputs
 check-bad-inputs: $(BEAS_BUILD)/5_place.odb
 	tests/checks/bad_inputs.sh $(BEAS_BUILD)/5_place.odb build/checks/bad_inputs
+
+# The views' model read-back on damaged early models, after make views
+check-bad-models:
+	tests/checks/bad_models.sh $(BEAS_BUILD) $(SIGNOFF_DIR) build/checks/bad_models
 
 # Targets that sign-off does not measure, on the final database
 check-spares: $(BEAS_BUILD)/6_final.odb
