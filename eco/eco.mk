@@ -62,6 +62,8 @@ $(ECO_LAYOUT)/6_final.odb: $(ECO_BASE)/6_final.odb $(ECO_LAYOUT)/6_final.inputs
 	mkdir -p $(ECO_LAYOUT)/logs
 	set -o pipefail; export BEAS_BUILD=$(ECO_LAYOUT) BEAS_ECO_BASE=../base/6_final.odb; \
 	  $(ECO_OPENROAD) eco/metal_eco.tcl 2>&1 | tee $(ECO_LAYOUT)/logs/6_eco.log
+	BEAS_MAP_DB=$@ BEAS_MAP_FILE=$(ECO_LAYOUT)/6_final.map openroad -no_init -exit flow/unit_map.tcl
+	klayout -zz -r flow/layout_image.py -rd map_file=$(ECO_LAYOUT)/6_final.map -rd png_file=$(ECO_LAYOUT)/6_final.png
 
 $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb
 	$(MAKE) -f flow/flow.mk -o $(ECO_LAYOUT)/6_final.odb BEAS_BUILD=$(ECO_LAYOUT) $@
