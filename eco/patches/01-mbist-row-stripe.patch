@@ -1,19 +1,22 @@
 --- a/rtl/tg_mbist.sv
 +++ b/rtl/tg_mbist.sv
-@@ -56,6 +56,12 @@
+@@ -56,6 +56,15 @@
      .gated_clock(test_clock)
    );
  
 +  // Check that the gate is closed while no test is selected or under way
 +  // The gate latches clock_enable while tclk is low, so a tclk rise passes no pulse when select, start, run and
 +  // finish were all low at the rise before. Test mode opens the gate through test_enable and is left out.
++  // Icarus, which runs the four-state reset simulation, cannot compile a concurrent assertion, so it skips it.
++`ifndef __ICARUS__
 +  gate_closed_when_idle : assert property (@(posedge tclk) disable iff (!tclk_rst_n)
 +    !test_mode_synced && $past(!(mbist_select || start_request || running || finishing)) |-> !clock_enable);
++`endif
 +
    // Hold a start until the test takes it
    always_ff @(posedge tclk or negedge tclk_rst_n) begin
      if (!tclk_rst_n) begin
-@@ -125,7 +131,7 @@
+@@ -125,7 +134,7 @@
    end
  
    // Launch each operation from a register
@@ -22,7 +25,7 @@
    always_ff @(posedge test_clock or negedge tclk_rst_n) begin
      if (!tclk_rst_n) begin
        bist_access <= 1'b0;
-@@ -136,12 +142,15 @@
+@@ -136,12 +145,15 @@
        bist_access <= running;
        bist_write <= running && operation_write;
        bist_address <= address;
