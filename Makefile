@@ -11,6 +11,7 @@ FLOORPLAN_DB ?= $(BEAS_BUILD)/5_2_scan.odb
 SCAN_DB ?= $(BEAS_BUILD)/5_2_scan.odb
 SCAN_CHAINS ?= $(BEAS_BUILD)/5_2_scan.chains
 XSIM_RTL ?= rtl
+SPARES_IN_USE ?=
 
 include flow/flow.mk
 include eco/eco.mk
@@ -58,7 +59,7 @@ check-bad-models:
 
 # Targets that sign-off does not measure, on the final database
 check-spares: $(BEAS_BUILD)/6_final.odb
-	BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
+	BEAS_SPARES_IN_USE="$(SPARES_IN_USE)" BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
 
 # Spare cell map of the final database, as it stands
 spare-map:
@@ -102,7 +103,8 @@ OWN_CHECKS = check-floorplan scan-shift xsim check-spares check-decap check-bclk
 ECO_CHECKS = eco-report check-base-xor
 ECO_SETTINGS = -o $(ECO_LAYOUT)/6_final.odb BEAS_BUILD=$(ECO_LAYOUT) CONFIG=$(ECO_CONFIG) SIGNOFF_NAME=beas_tg_eco \
   FLOORPLAN_DB=$(ECO_LAYOUT)/6_final.odb SCAN_DB=$(ECO_LAYOUT)/6_final.odb SCAN_CHAINS=$(ECO_BASE)/5_2_scan.chains \
-  XSIM_RTL=$(ECO_SOURCE)/rtl BASE_GDS=$(ECO_BASE)/6_final.gds ECO_GDS=$(ECO_LAYOUT)/6_final.gds
+  XSIM_RTL=$(ECO_SOURCE)/rtl BASE_GDS=$(ECO_BASE)/6_final.gds ECO_GDS=$(ECO_LAYOUT)/6_final.gds \
+  SPARES_IN_USE="$(ECO_SPARES_IN_USE)"
 
 signoff: eco-synth $(ECO_LAYOUT)/6_final.gds $(ECO_BASE)/6_final.gds $(ECO_BASE)/5_2_scan.chains
 	failed=""; \

@@ -4,6 +4,12 @@ ECO_CONFIG := signoff/beas_tg_eco.toml
 ECO_BUILD := $(BEAS_ROOT)/build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 
+# Spare cells that the ECO connects
+# The stage picks the nearest cluster with a free inverter and mux2 by query, which on the archived
+# 1.0 database is cluster 8. The spare check fails on any other spare in use, so a connection that
+# this list does not plan is caught.
+ECO_SPARES_IN_USE := spare_8_inv spare_8_mux2
+
 .PHONY: eco-source eco-synth eco-bench eco-function eco-escape
 
 # Patched copy of the sources
