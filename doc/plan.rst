@@ -697,12 +697,19 @@ You make the change in a session on ``6_final.odb``:
 #. Remove the wires of every net whose pins changed (``odb::dbWire_destroy``), and route them again
    between ``global_route -start_incremental`` and ``global_route -end_incremental``, followed by
    ``detailed_route``. Do not run detailed placement, because it would move cells.
-#. Write the GDS with the same seal ring and fill steps, then run the full sign-off and the spare check.
+#. Write the GDS with the same seal ring and fill steps, then run the full sign-off and the spare check
+   with every spare cell that the ECO uses named in ``BEAS_SPARES_IN_USE``.
 
 A spare flop joins a leaf net of its clock tree near the cluster, and its reset pin the reset net of
 its domain. It stays out of the scan chains, so keep ``SCE`` and ``SCD`` on the tie, and check the
 skew of the leaf buffer that takes the extra sink.
 
-The Activ fill is drawn from the cell outlines alone, so it should come out unchanged when no cell
-moves, while the metal fill changes with the wires. An XOR of the layers below Metal1 between the old
-and the new GDS confirms that the ECO is metal-only.
+The spare check and the spare cell map count a spare cell only while every input is on its tie and no
+output drives a load. A cell that the ECO has taken into use is listed apart with the net of each pin,
+and the spare check fails on one that ``BEAS_SPARES_IN_USE`` does not name.
+
+The Activ fill keeps out the outline of every instance in the top cell, and the routed vias are
+instances there too. A new via outside the cell outlines, for example beside an SRAM, therefore removes
+the Activ fill squares next to it, which breaks the metal-only rule. ``make check-base-xor`` with
+``BASE_GDS`` and ``ECO_GDS`` compares every layer below Metal1 of the two layouts flat, the fill and the
+markers included, and fails on any difference, so it shows whether the ECO is metal-only.

@@ -147,6 +147,7 @@ threads on commit 22bee4d.
 | `make signoff` | everything to the GDS, the full sign-off run, then each of the project's own checks |
 | `make views` | the hand-off views of the final database into build/beas_tg/views, each read back in the tool that uses it: the merged GDS, the netlist with and without supply pins, the abstract LEF, Liberty at slow, typical and fast, sign-off's SPEF of each corner (one extraction rule file, so they differ only in their capacitance scale) and sign-off's SDC of each mode |
 | `make spare-map` | doc/spares.rst, the spare-cell clusters of the final database |
+| `make check-base-xor BASE_GDS=... ECO_GDS=...` | the XOR of every layer below Metal1 between a layout and its metal-only ECO |
 | `make half-clock-paths` | every group of half-clock paths with its worst slack on sign-off's slow SPEF |
 
 Stages rebuild when the content of their inputs changes, so a fresh checkout over a kept build folder
@@ -165,7 +166,7 @@ The project needs these installed tools:
 
 Targets that the sign-off command does not measure are checked by the project's own scripts under
 scripts/ and tests/, each shown failing on a damaged input by tests/checks/bad_inputs.sh,
-tests/check_floorplan_faults.sh and tests/scan_shift/faults.sh. Items still open stand in
+tests/checks/base_xor.sh, tests/check_floorplan_faults.sh and tests/scan_shift/faults.sh. Items still open stand in
 signoff/pending with their figures.
 
 ## Documents
