@@ -88,14 +88,15 @@ def flat_counts(layout, top):
     for layer_index in layout.layer_indexes():
         info = layout.get_info(layer_index)
         total = 0
+        drawn = False
         for cell_index, count in multiplicity.items():
             shapes = layout.cell(cell_index).shapes(layer_index)
             if shapes.is_empty():
                 continue
+            drawn = True
             texts = sum(1 for _ in shapes.each(db.Shapes.STexts))
             total += count * (shapes.size() - texts)
-            counts.setdefault((info.layer, info.datatype), 0)
-        if (info.layer, info.datatype) in counts:
+        if drawn:
             counts[(info.layer, info.datatype)] = total
     return counts
 
