@@ -278,6 +278,13 @@ Corner                    VDD        IOVDD    Cells     SRAMs    Wires
 The kit has one nominal extraction rule set, and the slow and fast wires are its capacitance scaled as
 shown. The SRAMs' fast view is characterised at -55 C.
 
+The hand-off views hold two Liberty models of the part at each corner, an early one
+(``beas_tg_slow_early.lib``, for example) and a late one (``beas_tg_slow_late.lib``). Read the early
+model as the minimum library of its corner and the late model as the maximum library (in OpenSTA,
+``read_liberty -min`` and ``read_liberty -max``), so that hold is timed with the earliest output delays
+and setup with the latest. Both models hold the same setup and hold checks at the inputs. Their
+delays are nominal, so your own derates apply to them once.
+
 Measured figures
 ----------------
 
