@@ -25,3 +25,5 @@ removed. Hold, overflow and DRC are judged from the clock tree on and are blank 
    12, ca6ff16, "sign-off parasitic basis, rising-edge read-back, kept SRAM registers, rails stop at the core, channel fill, ECO decap and antenna rounds", "routed, ECO twice, GDS", -0.047, -0.047, -0.05, "met in every mode", 0, "0 router markers; DRC clean", "621,862 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`closure on sign-off's basis <10-closure.rst>`_"
    13, 57cbc37, "trim stage after the ECO on run 12's ECO database, pending list emptied", "trim, GDS", +0.043, +0.130, 0.00, "met in every mode", 0, "0 router markers; DRC clean", "627,955 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`trim stage and the closing run <11-trim.rst>`_"
    14, 7200390, "clean checkout of 0342e70, resumed from the ECO with its widening retry", "routed, ECO, trim, GDS", +0.043, +0.102, 0.00, "met in every mode", 0, "0 router markers; DRC clean", "627,837 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`trim stage and the closing run <11-trim.rst>`_"
+   15, dc783d6, "clean checkout of the release commit, one uninterrupted make signoff with --release: the release 1.0 hand-off, archived in eco/base", "routed, ECO, trim, GDS", +0.019, +0.019, 0.00, "met in every mode", 0, "0 router markers; DRC clean", "627,860 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`release 1.1 <12-release-1.1.rst>`_"
+   16, 42926d7, "release 1.1: row-stripe memory test as a metal-only ECO on run 15's archived database, clean checkout", "metal-only ECO, GDS", +0.019, +0.019, 0.00, "met in every mode", 0, "0 router markers; DRC stopped unfinished", "627,860 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`release 1.1 <12-release-1.1.rst>`_"

@@ -8,45 +8,121 @@ timing clock, at about 31,000 cells.
 
 ![Layout, coloured by unit](runs/layout.png)
 
-The picture shows the final routed design of run 13, with decap and fill left out: channel 1 in
+The picture shows the final routed design of run 16 (release 1.1), with decap and fill left out: channel 1 in
 red (north), channel 0 in blue (south), the vector front end and SRAM registers in green, the
 control units in orange, the SRAMs in light grey and the pads in purple. Unnamed logic and repair
 buffers are dark grey. runs/place.png shows the placement of run 9.
 
+## Release 1.1
+
+Release 1.1 changes the memory test's data background from solid to a row stripe, as a metal-only
+ECO on the release 1.0 layout. With solid backgrounds an SRAM whose read does not fire at a word
+passes the test, because its output keeps the previous read, which expects the same value (only
+words 0 and 255 were caught). With the row stripe the written and expected value is XORed with the
+lowest word address bit, so each read of a March element expects the complement of the read
+before it, and the memory test reports such an SRAM in its FAIL bits. doc/interface.rst gives the
+values at each word and the faults that the test catches.
+
+The release 1.0 sources stay frozen, so that `make signoff-base` still rebuilds the 1.0 layout from
+them. The change lives in eco/:
+
+| File | Content |
+|---|---|
+| eco/patches/01-mbist-row-stripe.patch | tg_mbist: the XOR at the pattern register, and an assertion that the memory test clock gate is closed while no test is selected or running |
+| eco/patches/02-bench-no-fire-read.patch | the SRAM fault model's read that does not fire, its memory test cases, and checks at the SRAM pins of the memory test's start latency and of A_BIST_REN in writes |
+| eco/base/ | the release 1.0 final database and scan chain list as handed over (run 15), under xz, with their sha256 and how they were made |
+| eco/metal_eco.tcl | the metal-only ECO stage on that database |
+| eco/report.tcl | the changed paths in mbist, at slow for setup and at fast for hold, on an extraction made after the ECO's route |
+| signoff/beas_tg_eco.toml | the release 1.1 sign-off: the same limits, the patched sources, the synthesis of the patched RTL for equiv, and a `[frozen]` table on the 1.0 database |
+
+`make eco-source` applies the patches to a copy of the sources in build/eco/src, and the ECO stage
+finds the pattern register, its element[0] and address[0] sources and the nearest spare cluster with
+a free inverter and mux2 by query. On the archived database this is cluster 8, whose mux2 lies 116.5
+um (Manhattan, summed) from the three registers. The stage connects its inverter and mux2 as the
+XOR, routes only the five changed nets on Metal1 to Metal5 (element[0], address[0], the cluster's
+tie net and the two new nets), and stops if any cell was added, removed, moved or resized. No
+detailed placement runs. The GDS steps are the flow's own, run on the ECO's database and, for the
+XOR, on the archived one.
+
+Run 16 built release 1.1 from a clean checkout of commit 42926d7 with `make -j3 signoff
+SIGNOFF_FLAGS=--record` at 8 threads: the ECO stage took 35 minutes while the 1.0 GDS was streamed
+beside it, the 1.1 GDS 32 more, and sign-off started 67 minutes after the checkout. Its sign-off run passed 28 checks (equiv against the
+patched synthesis, frozen on the 1.0 database, bench, gate simulation of the patched netlist,
+slack, power, IR, LVS and mutants among them) and was stopped after 85 minutes, with DRC (the kit's
+extra rules, which a plain run includes and a `--release` run above 10,000 cells leaves out) and the
+faults check still running, so that this work could land. It has no verdict: release 1.1 is not
+signed off yet, and runs/signoff.csv holds no release 1.1 figures for the record check. Every project check
+passed on run 16's database (run from the project checkout on the same files, because the
+checkout's own loop was still behind sign-off): the changed paths, the base-layer XOR (18 layers
+below Metal1 identical to release 1.0), the floorplan and scan check, the scan shift simulation
+through all four chains, the patched RTL's reset simulation, spares (460 unused, 1.12%, farthest
+flop 133.3 um; spare_8_inv and spare_8_mux2 in use as planned), decap in every gap, the bclk tree
+and current density. In mbist, the path into the pattern register went from +6.183 to +5.875 ns of
+setup at slow and from +0.226 to +0.282 ns of hold at fast, and the mode's worst slack stayed at
++0.019 ns and +0.090 ns (runs/12-release-1.1.rst).
+
+To rebuild, run `make signoff` in a clean checkout. It unpacks and checks the archived 1.0
+database, synthesizes the patched RTL for equiv, runs the ECO stage and the flow's GDS steps on
+both layouts, then sign-off with the release 1.1 configuration and the project's own checks on the
+ECO's database, the changed paths and the base-layer XOR among them (about three hours at 8 threads, most of it sign-off). Then `make
+views BEAS_BUILD=build/eco/layout SIGNOFF_DIR=build/signoff/beas_tg_eco` writes the hand-off views,
+and `make spare-map BEAS_BUILD=build/eco/layout` the spare-cell table. No 1.0 layout stage runs
+again.
+
 ## Release 1.0
 
-Release 1.0 is signed off on run 13: `signoff run signoff/beas_tg.toml --release` ended in
-SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable), and a plain
-run with `--record` re-recorded runs/signoff.csv. Every project check passed on the same database.
-Run 13 is run 12's ECO database carried through the trim stage, the final database and the GDS
-with the scripts of commit 57cbc37, in a working build, not a clean checkout (run record Trim
-stage and the closing run).
+The release 1.0 hand-off is run 15: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout
+of commit dc783d6 beside the locked limits, at 8 threads, one uninterrupted run. It ended in
+SIGNOFF PASS with `--release` (30 checks passed; frozen, rebuilt, levels and faults not
+applicable; lock and record passing), and every project check passed on the same database: setup
++0.019 ns at slow (A_DOUT[28] of u_ch0_offset_a into read data bit 28), hold +0.052 ns (shift,
+fast), bclk tree 1.212 to 1.226 ns, IR drop 1.48%, current density 32.3%, decap in every gap,
+spares 1.13% with the farthest flop at 133.3 um, DRC and LVS clean. It took 376 minutes on a
+machine that ran other jobs beside it.
+`make views` then built its 13 hand-off views with that commit's scripts and read each back: the
+netlist with its SPEF and SDC in OpenSTA gives +0.0191 ns (func and mbist) and +2.0398 ns (shift)
+at slow, equal to sign-off, and each of the 40 event bus arcs of the Liberty models equals the
+netlist's late delay. Its final
+database and scan chain list went into eco/base, from which release 1.1 starts.
 
-The release commit is the head of main that carries this section, after commit 7200390. Its stage
-scripts differ from 57cbc37 only in the ECO, which now widens the room that it clears when a new
-cell cannot be legalized. That retry did not act on run 13's layout, where the first legalization
-succeeded. It was added because run 14, a clean checkout of commit 0342e70 (whose stage scripts
-equal those of 57cbc37), stopped in the ECO with DPL-0036. Run 14 was then resumed from the ECO
-stage with the retry in the same build folder and ended in SIGNOFF PASS with every own check passing
-(setup +0.043 ns, hold +0.055 ns, DRC and LVS clean, current density 35.1%), so the committed
-scripts rebuild a signed-off layout from an empty build folder. It was not one uninterrupted `make
-signoff` of the release commit.
+Release 1.0 was first signed off on run 13, a working build that carried run 12's ECO database
+through the trim stage (SIGNOFF PASS with `--release`, setup +0.043 ns at slow). That database was
+on a machine that has since been replaced, and the layout does not repeat from the stage scripts
+(below), so run 13 can no longer serve as the base of a metal-only change, and the hand-off now
+names run 15. Run 14, a clean checkout resumed from the ECO stage, is kept in runs/runs.rst.
 
-To rebuild, run `make signoff` in a clean checkout (about three and a half hours at 8 threads:
-synthesis and placement 5 minutes, routing with its antenna rounds 65, the ECO 60, the trim stage
-30, the GDS 25, sign-off 60), then `make views` for the hand-off views in build/beas_tg/views and
-`make spare-map` for the spare-cell table.
+To rebuild release 1.0's layout from its frozen sources, run `make signoff-base`. In run 15 the
+stages took 7 minutes from synthesis to scan stitching, 13 for the clock tree and global route, 113
+for routing with its antenna rounds, 100 for the ECO, 54 for the trim stage, 36 for the final
+database and the GDS, and 55 for sign-off and the own checks. It gives a layout that meets the same
+limits but is not run 15's, for the reason below.
 
-`make views` built the 13 hand-off views from run 13's final database and read each back. The
-netlist with its SPEF and SDC in OpenSTA gives +0.0434 ns (func and mbist) and +2.0398 ns
-(shift) at slow, equal to sign-off. The Liberty models relate all 40 event bus outputs to tclk,
-and each of them matches the netlist's late delay through the model. The GDS holds top cell
-beas_tg, a 2400 um square and 83 pads.
+## Layout repeatability
+
+Two clean builds of the release commit at 8 threads (run 15 and a second build stopped after
+global route) were compared stage by stage on what each stage writes: the synthesized netlist, and
+the DEF, Verilog and object order written from each database. Synthesis gave the same netlist (only
+the `src` attributes name the checkout), and floorplan, scan flops, power grid, placement and scan
+stitching gave byte-equal databases. The clock tree stage is the first that differs: its DEF and
+timing reports are equal, but 12 buffers that it hangs beside held sinks, and their nets, lie in
+another order inside the database, because flow/cts.tcl takes those sinks in `lsort` order of their
+Tcl handles, which are memory addresses. Global route then gave equal guides, overflow, antenna and
+timing reports, but detailed route parted in its first iteration (7,717 against 7,638 violations at
+half of iteration 0). Detailed route of run 15's own global-route database, repeated in a session
+of its own at 8 threads, matched run 15 through iteration 0 (38,623 violations), so the router
+repeats on an equal database, and the handle order is the only difference found in its input.
+
+No setting makes two builds agree. `setarch -R` repeats one command in one environment, but
+another path or environment gives another fixed order. Sorting the held sinks by name made the
+clock tree stage repeat byte for byte in two trial runs, but that changes a stage script of the
+frozen 1.0 layout, so it is not made here. Release 1.1 starts from the archived database instead,
+and its ECO stage orders nothing by handle.
 
 ## Targets and results
 
 Figures come from run 13 (commit 57cbc37, recorded in runs/11-trim.rst) unless the row names
-another run.
+another run. Run 15 (the release 1.0 hand-off) and run 16 (release 1.1) are recorded in
+runs/12-release-1.1.rst; run 16's sign-off has no verdict yet.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -63,7 +139,7 @@ another run.
 | SRAM pins | Liberty slew and load | met at every pin | 57cbc37, run 13 |
 | Slew on standard-cell nets | Liberty limits | met at every pin | 57cbc37, run 13 |
 | Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | 57cbc37, run 13 |
-| Spares | about 1% of instances, every flop within 150 um | 1.13% (462 cells in 77 clusters), farthest flop 133.3 um | 57cbc37, run 13 |
+| Spares | about 1% of instances, every flop within 150 um | 1.12% (460 unused cells in 77 clusters, 2 in use by the ECO), farthest flop 133.3 um | 42926d7, run 16 (own check) |
 | Power on the workload | (measured for IR) | 103.94 mW | 57cbc37, run 13 |
 | Static IR drop at peak power | at most 1.6% | 1.48% VDD (17.7 mV), 1.315% VSS (15.8 mV) | 57cbc37, run 13 |
 | Current density at 125 C | under 70% of the LEF DC limits | 32.2% worst (was 73.6% in run 11) | 57cbc37, run 13 |
@@ -71,14 +147,21 @@ another run.
 | Antennas | no net over the ratio | none | 57cbc37, run 13 |
 | DRC and LVS of the merged GDS | clean | clean in the main, extra and density rules (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | 57cbc37, run 13 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | 57cbc37, run 13 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 57cbc37, run 13 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (release 1.1 sources) | 42926d7, run 16 sign-off mutants check; 27 of 30, 18 of 20 on the 1.0 sources in run 15 |
+| Setup and hold at slow and fast, release 1.0 hand-off | met | +0.019 ns setup (read data bit 28 of u_ch0_offset_a), +0.052 ns hold (shift, fast); SIGNOFF PASS with `--release` | dc783d6, run 15 |
+| Metal-only change, release 1.1 | base layers, placement, clock tree, pins, outline and ports of 1.0 kept; no cell added, removed, moved or resized | sign-off frozen passes (7 of 7); the stage's own check finds all 207,334 cells unchanged; 7 nets rewired | 42926d7, run 16 |
+| Layers below Metal1, 1.1 against 1.0 | identical | 18 layers identical (scripts/check_base_xor.py) | 42926d7, run 16 (own check) |
+| Memory test, SRAM read that does not fire | reported in FAIL | caught at word 165 in a 256x64, a 256x32 and a 256x16 SRAM; release 1.0 misses all three | 42926d7, `make eco-escape` |
+| Changed paths in mbist | met | into the pattern register +5.875 ns setup (slow), +0.282 ns hold (fast) | 42926d7, run 16 (eco/report.tcl) |
 
 ## What is closed and what is open
 
 Closed: the specification and its three reviews, the RTL of every unit, the testbench with its
 model (all eleven runs pass), the constraints of the three modes, the flow from synthesis to the GDS
 with a routed ECO stage, scan stitching with its shift simulation, and the project's own checks, each
-shown failing on a damaged input. The RTL is frozen at commit 6905ee3. The SPI read-back of the
+shown failing on a damaged input. The RTL is frozen at commit 6905ee3. Release 1.1 changes it only
+through eco/patches, to close the memory test's escape of an SRAM read that does not fire, and
+tests the patched copy. The SPI read-back of the
 TABLE_DATA registers now comes from a rising-edge copy, because the half-clock survey of run 11
 (`make half-clock-paths`) showed it as the only half-clock path that served neither SRAM hold nor
 the event bus, and the only one with negative slack. The SRAM wrappers' falling-edge registers
@@ -102,11 +185,11 @@ Weaknesses found and left as they are:
   SRAM data nets instead. The script is left as it ran, since changing it restarts the layout.
 - The clock tree stage still splits the TABLE_DATA registers' outputs for a read-back path that no
   longer exists (64 extra buffers).
-- Each Liberty arc to an event bus output holds one delay, the late one, as write_timing_model
-  does for every other output. Hold read through the model is therefore optimistic by the
-  netlist's early-late spread (up to 0.051 ns at slow on run 12), and a reader that times the bus
-  against ev0_clk or ev1_clk through the model sees a launch at every tclk rise, which makes its
-  setup check one period tighter than the divider allows.
+- A reader that times the event bus against ev0_clk or ev1_clk through the Liberty models sees a
+  launch at every tclk rise, which makes its setup check one period tighter than the divider
+  allows. Release 1.0's models also hold only the late delay on every arc, so hold read through
+  them is optimistic by the netlist's early-late spread (up to 0.051 ns at slow on run 12);
+  release 1.1 hands over an early and a late model per corner.
 - The trim stage repeats the ECO's steps for clearing room, refilling decap and routing the
   changed nets in its own copy, so that the ECO's script, and with it every layout before the
   trim stage, stays as it ran.
@@ -114,12 +197,19 @@ Weaknesses found and left as they are:
   (tb/sram_fault_model.sv), so that it can plant faults. It goes in through `[sim] models`, which
   sign-off documents for delay lines, oscillators and own cells, because the locked `[[macro]]`
   entries cannot name a model.
-- Three mutants survive. A dispatch tag bit stuck at 1 shows only with tclk under about 100 MHz
-  against the 50 MHz bclk, outside the specification. The memory test clock gate held open only
-  starts the test one clock earlier at the SRAM pins, which no specified rule fixes, and an
-  assertion on the gate cannot be written in the bench, which may not reach inside the design. A_BIST_REN
-  high during BIST writes adds write-through reads that no compare uses. The memory test misses an
-  SRAM whose read does not fire on words other than 0 and 255, which no test expects.
+- Two mutants survive on release 1.1 (29 of 30, and 19 of 20 in control logic). A dispatch tag bit
+  stuck at 1 shows only with tclk under about 100 MHz against the 50 MHz bclk, outside the
+  specification. `ranking` without its reset takes its reset value at the first tclk edge inside
+  any reset, which always spans two edges, so no input sequence shows it at a port. The memory
+  test clock gate held open and A_BIST_REN high in BIST writes, which survived on release 1.0, are
+  caught on 1.1 by checks at the SRAM pins of the bench's own SRAM model, and the escape of a read
+  that does not fire is closed by the row stripe. The assertion on the clock gate's enable does
+  not reach sign-off's mutants, which are simulated from a netlist without assertions.
+- The spare check is told which spares the ECO connects (spare_8_inv and spare_8_mux2, in
+  eco/eco.mk), while the ECO stage picks its cluster by query. A change of the archived database or
+  of the stage that picked another cluster fails the check until the list follows.
+- The bench's stopped-test check accepts either a solid or a row-stripe background, so on its own
+  it does not tell which one the RTL uses. The read that does not fire pins the row stripe.
 - The constraints time port budgets against the pad pins, which is sign-off's default at pads, so
   they do not use at_mean_arrival.
 
@@ -130,11 +220,12 @@ command:
 
     make ci
 
-`make ci` runs the function checks (lock, design, testbench, coverage and mutants), the flow through
-placement and scan stitching, `signoff run --early` on the stitched database in every mode, the
-floorplan and scan target check with its damaged inputs, the scan shift simulation, the four-state
-reset simulation, and the project's own checks on damaged inputs. It took 17 minutes on 8
-threads on commit 22bee4d.
+`make ci` runs the function checks (lock, design, testbench, coverage and mutants) of release 1.0's
+sources and of the patched copy, the memory test escape on both RTL versions, the four-state reset
+simulation of both, the flow through placement and scan stitching, `signoff run --early` on the
+stitched database in every mode, the floorplan and scan target check with its damaged inputs, the
+scan shift simulation, and the project's own checks on damaged inputs. It took 36 minutes at 8
+threads on commit 42926d7, at low priority on a machine busy with two layout runs.
 
 | Command | Does |
 |---|---|
@@ -144,8 +235,12 @@ threads on commit 22bee4d.
 | `make early` | sign-off's constraint checks on the stitched database |
 | `make check-floorplan` | the floorplan and scan target check |
 | `make scan-shift` | the scan shift simulation through all four chains |
-| `make signoff` | everything to the GDS, the full sign-off run, then each of the project's own checks |
-| `make views` | the hand-off views of the final database into build/beas_tg/views, each read back in the tool that uses it: the merged GDS, the netlist with and without supply pins, the abstract LEF, Liberty at slow, typical and fast, sign-off's SPEF of each corner (one extraction rule file, so they differ only in their capacitance scale) and sign-off's SDC of each mode |
+| `make signoff` | release 1.1: the ECO on the archived 1.0 database, both GDS files, the full sign-off run with signoff/beas_tg_eco.toml, then the changed paths, the base-layer XOR and each of the project's own checks on the ECO's database |
+| `make signoff-base` | release 1.0: every stage to the GDS from the frozen sources, the full sign-off run, then each of the project's own checks |
+| `make eco-bench`, `make eco-function` | the function checks of the patched sources in build/eco/src |
+| `make eco-escape` | the memory test alone on the 1.0 RTL with the bench patch (it must miss the read that does not fire) and on release 1.1 (it must report it) |
+| `make eco-xsim` | the four-state reset simulation of the patched RTL |
+| `make views` | the hand-off views of the final database into build/beas_tg/views (or BEAS_BUILD's views), each read back in the tool that uses it: the merged GDS, the netlist with and without supply pins, the abstract LEF, an early and a late Liberty model at slow, typical and fast (each within 5 ps of the netlist's earliest or latest delays and its hold or setup slack), sign-off's SPEF of each corner (one extraction rule file, so they differ only in their capacitance scale) and sign-off's SDC of each mode. `make check-bad-models` then shows the model check failing on damaged models |
 | `make spare-map` | doc/spares.rst, the spare-cell clusters of the final database |
 | `make check-base-xor BASE_GDS=... ECO_GDS=...` | the XOR of every layer below Metal1 between a layout and its metal-only ECO |
 | `make half-clock-paths` | every group of half-clock paths with its worst slack on sign-off's slow SPEF |
