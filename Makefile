@@ -17,7 +17,7 @@ include flow/flow.mk
 include eco/eco.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
-        check-bad-models scan-shift scan-shift-faults check-spares spare-map half-clock-paths check-decap check-bclk-insertion check-current-density \
+        check-bad-models scan-shift scan-shift-faults check-spares spare-map port-slack half-clock-paths check-decap check-bclk-insertion check-current-density \
         check-base-xor check-base-xor-faults signoff signoff-base clean
 
 # Function checks on the RTL: lock, design, testbench and mutants
@@ -76,6 +76,10 @@ check-bclk-insertion: $(BEAS_BUILD)/6_final.odb
 check-current-density: $(BEAS_BUILD)/6_final.odb
 	test -d $(SIGNOFF_OUT)/ir || signoff run $(CONFIG) --only power,ir -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
 	python3 scripts/check_current_density.py --current-dir $(SIGNOFF_OUT)/ir --odb $(BEAS_BUILD)/6_final.odb
+
+# Worst slack of each port group, from a sign-off run's timing tables (doc/integration.rst, Measured figures)
+port-slack:
+	python3 scripts/port_slack.py $(SIGNOFF_OUT) func
 
 # Layers below Metal1 of a metal-only ECO's layout against the layout it started from
 check-base-xor:

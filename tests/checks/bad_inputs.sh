@@ -53,6 +53,17 @@ expect_failure current_missing "cannot read" \
   python3 scripts/check_current_density.py --current-dir "$work/no_such_folder" \
   --odb "$placed" --work "$work/current_missing"
 
+# Port slack figures from a sign-off folder without timing tables, with an unreadable slack, and
+# with no path of a port group
+expect_failure port_slack_missing "no timing table" python3 scripts/port_slack.py "$work/no_such_signoff"
+for corner in slow_1p08V_125C fast_1p32V_m40C; do
+  mkdir -p "$work/port_slack_bad/timing/func/$corner" "$work/port_slack_empty/timing/func/$corner"
+  printf 'slack\tmax\toutput setup\t1\t0.1x\tvec_stall\tu_core.q/Q\n' > "$work/port_slack_bad/timing/func/$corner/sta.tsv"
+  printf 'slack\tmax\tsetup\t0\t1.0\tu_core.d/D\tu_core.q/Q\n' > "$work/port_slack_empty/timing/func/$corner/sta.tsv"
+done
+expect_failure port_slack_unparsed "is not a number" python3 scripts/port_slack.py "$work/port_slack_bad"
+expect_failure port_slack_no_path "no setup path of vec_data" python3 scripts/port_slack.py "$work/port_slack_empty"
+
 # Untie one spare input and remove the spares of the south-east quarter
 openroad -no_init -exit > "$work/spares_damage.log" 2>&1 <<TCL
 read_db $placed
