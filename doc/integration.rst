@@ -188,8 +188,7 @@ that its prefetch found, and a set is written one table per command.
 
 Note that the SPI read-back of the ``TABLE_DATA`` registers now comes from a rising-edge copy of those
 registers, which takes the same writes and table reads half a timing clock later. Nothing changes at the
-pins. Run 11 was built before this change and still read the falling-edge registers, which is the setup
-miss at the slow corner listed under Measured figures.
+pins.
 
 Memory test
 -----------
@@ -220,6 +219,13 @@ and leaves ``MBIST_SELECT`` set.
 =========================== ======= ================================= ==================
 
 A bit at 1 means that SRAM failed.
+
+From release 1.1 on, the test writes and expects a row stripe: each word's data is all ones or all
+zeros as the solid background of the March element, XORed with the lowest bit of the word address, so
+each read expects the complement of the read before it. A part whose SRAM read does not fire at some
+word (its output keeps the previous word's value) then reports that SRAM's bit. Release 1.0 parts
+write solid backgrounds and report such a fault only at words 0 and 255. The steps and the register
+map are the same in both releases.
 
 Scan test
 ---------
@@ -288,51 +294,52 @@ delays are nominal, so your own derates apply to them once.
 Measured figures
 ----------------
 
-The figures below come from run 13 (commit 57cbc37), recorded in the run record Trim stage and
-the closing run, where the Run column says 13, and from runs 11 (commit bbaa4f2) and 12 (commit
-ca6ff16) where it says so. Run 13 is signed off. Port slack is the worst over both channels in the
-functional mode, at the named corner. The flow report reads the extracted wires at sign-off's
-capacitance scale, and its slack of the final database equalled sign-off's in runs 11 and 12.
+The figures below come from run 18, the release 1.1 hand-off (commit c146ec6), recorded in the run
+record Release 1.1. Run 18 is signed off with ``--release``. Port slack is the worst over both
+channels in the functional mode, at the named corner, read by ``make port-slack`` from sign-off's
+timing tables. The layout is release 1.0's in every layer below Metal1 and in all but seven nets, so
+the port figures equal release 1.0's (run 15).
 
 ================================================ ============================================== ================ =====
 Figure                                           Value                                          Measured by      Run
 ================================================ ============================================== ================ =====
-``vec_data``, ``vec_valid`` setup slack, slow    +6.77 ns                                       sign-off timing  11
-``vec_data``, ``vec_valid`` hold slack, slow     +0.69 ns (+1.44 ns at fast)                    sign-off timing  11
-``vec_stall`` setup slack, slow                  +0.043 ns                                      sign-off timing  13
-``vec_stall`` hold slack, fast                   +0.21 ns                                       flow report      13
-``ev*_data`` setup slack, slow                   +2.55 ns                                       flow report      13
-``ev*_data`` hold slack, slow                    +2.15 ns (+2.23 ns at fast)                    flow report      13
-``spi_mosi`` setup slack, slow                   +20.42 ns                                      sign-off timing  11
-``spi_mosi`` setup, launched on the falling edge +0.42 ns (the slack above less 20 ns)              derived          11
-``spi_miso`` setup slack, slow                   +17.36 ns                                      sign-off timing  11
-``spi_miso`` hold slack, fast                    +1.96 ns                                       sign-off timing  11
-``bclk`` insertion at the west port registers    1.208 to 1.222 ns at slow, inside the 1.1 to   own check        13
-                                                 1.7 ns window, 1.406 ns from the pad
-Internal setup WNS, functional and memory test   +0.130 ns slow (an SRAM read path),            sign-off timing  13
-                                                 +1.552 ns typical, +2.252 ns fast
-Internal setup WNS, scan shift at 25 MHz         +2.040 ns slow, +4.837 ns fast                 sign-off timing  13
-Hold WNS, every mode                             +0.052 ns fast (shift), +0.275 ns slow         sign-off timing  13
-Vector rate, sustained workload                  50.005 vectors per us                          testbench        13
-First-edge latency, worst ``bclk`` phase         17.86 timing clocks                            testbench        13
-Power on the workload, typical corner            103.94 mW                                      sign-off power   13
-Power by group                                   pads 39.81 mW, sequential 26.54 mW, clock      sign-off power   13
-                                                 20.43 mW, SRAMs 10.84 mW, combinational
+``vec_data``, ``vec_valid`` setup slack, slow    +6.77 ns                                       sign-off timing  18
+``vec_data``, ``vec_valid`` hold slack, slow     +0.68 ns (+1.44 ns at fast)                    sign-off timing  18
+``vec_stall`` setup slack, slow                  +0.039 ns                                      sign-off timing  18
+``vec_stall`` hold slack, fast                   +0.21 ns                                       sign-off timing  18
+``ev*_data`` setup slack, slow                   +2.55 ns                                       sign-off timing  18
+``ev*_data`` hold slack, slow                    +2.15 ns (+2.23 ns at fast)                    sign-off timing  18
+``spi_mosi`` setup slack, slow                   +21.91 ns                                      sign-off timing  18
+``spi_mosi`` setup, launched on the falling edge +1.91 ns (the slack above less 20 ns)              derived          18
+``spi_miso`` setup slack, slow                   +17.61 ns                                      sign-off timing  18
+``spi_miso`` hold slack, fast                    +1.90 ns                                       sign-off timing  18
+``bclk`` insertion at the west port registers    1.212 to 1.226 ns at slow, inside the 1.1 to   own check        18
+                                                 1.7 ns window, 1.411 ns from the pad
+Internal setup WNS, functional and memory test   +0.019 ns slow (an SRAM read path),            sign-off timing  18
+                                                 +1.570 ns typical, +2.246 ns fast
+Internal setup WNS, scan shift at 25 MHz         +2.040 ns slow, +4.838 ns fast                 sign-off timing  18
+Hold WNS, every mode                             +0.052 ns fast (shift), +0.264 ns slow         sign-off timing  18
+Vector rate, sustained workload                  50.005 vectors per us                          testbench        18
+First-edge latency, worst ``bclk`` phase         17.86 timing clocks                            testbench        18
+Power on the workload, typical corner            103.93 mW                                      sign-off power   18
+Power by group                                   pads 39.76 mW, sequential 26.54 mW, clock      sign-off power   18
+                                                 20.47 mW, SRAMs 10.84 mW, combinational
                                                  6.32 mW, of which leakage 0.12 mW
-Static IR drop, VDD                              1.48% (17.7 mV), limit 1.6%                    sign-off IR      13
-Static IR drop, VSS                              1.315% (15.8 mV), limit 1.6%                   sign-off IR      13
-Supply current density at 125 C                  32.2% of the LEF DC limit at worst (Metal1     own check        13
+Static IR drop, VDD                              1.48% (17.7 mV), limit 1.6%                    sign-off IR      18
+Static IR drop, VSS                              1.317% (15.8 mV), limit 1.6%                   sign-off IR      18
+Supply current density at 125 C                  32.3% of the LEF DC limit at worst (Metal1     own check        18
                                                  VSS rail at (1043.9, 491.4) um), none over
                                                  the 70% limit
-Chain 0 (``vec_data[0]`` to ``ev0_data[0]``)     1,130 flops, 1 lockup latch                    scan stitching,  12
+Chain 0 (``vec_data[0]`` to ``ev0_data[0]``)     1,130 flops, 1 lockup latch                    scan stitching,  18
                                                                                                 shift simulation
-Chain 1 (``vec_data[1]`` to ``ev0_data[1]``)     1,129 flops, 2 lockup latches                  scan stitching,  12
+Chain 1 (``vec_data[1]`` to ``ev0_data[1]``)     1,129 flops, 2 lockup latches                  scan stitching,  18
                                                                                                 shift simulation
-Chain 2 (``vec_data[2]`` to ``ev1_data[0]``)     1,129 flops, 3 lockup latches                  scan stitching,  12
+Chain 2 (``vec_data[2]`` to ``ev1_data[0]``)     1,129 flops, 3 lockup latches                  scan stitching,  18
                                                                                                 shift simulation
-Chain 3 (``vec_data[3]`` to ``ev1_data[1]``)     1,129 flops, 2 lockup latches                  scan stitching,  12
+Chain 3 (``vec_data[3]`` to ``ev1_data[1]``)     1,129 flops, 2 lockup latches                  scan stitching,  18
                                                                                                 shift simulation
-Memory test                                      passes, and names each faulty SRAM in FAIL     testbench        13
+Memory test                                      passes, names each faulty SRAM in FAIL, and    testbench        18
+                                                 reports a read that does not fire
 ================================================ ============================================== ================ =====
 
 The power is taken at the typical corner from the activity of the testbench's sustained workload run,
@@ -347,8 +354,8 @@ which are taken as the 125 C limits.
 What is open
 ------------
 
-Run 13 is signed off with nothing open. ``vec_stall`` keeps only 0.043 ns of setup at the slow
-corner, which the plan's window for the ``bclk`` insertion allows, so a board driver on ``bclk`` that
+Release 1.1 (run 18) is signed off with nothing open. ``vec_stall`` keeps only 0.039 ns of setup at
+the slow corner, which the plan's window for the ``bclk`` insertion allows, so a board driver on ``bclk`` that
 is slower than the specification's leaves no room there.
 
 These are not covered by any check or analysis of the project:

@@ -150,7 +150,7 @@ streamed beside it, and the 1.1 GDS took 32 more. Sign-off passed 28 checks in i
 among them equiv (the patched netlist against the synthesis of the patched RTL), frozen, bench,
 gatesim, slack (63 of 63 items), power, ir, lvs, rtl and mutants. It was stopped after 85 minutes
 with DRC, which ran the kit's extra rule decks, and the faults check unfinished, so the run has no
-verdict and release 1.1 is not signed off.
+verdict. Runs 17 and 18 below sign release 1.1 off.
 
 The project's own checks were run from the project checkout on run 16's files, since the checkout's
 own loop comes after sign-off. All passed: the base-layer XOR, the floorplan and scan check, the
@@ -160,10 +160,105 @@ density (32.3%). Without the list of planned spares, as at commit 42926d7, the s
 the two cells in use (seen on run 16's database); commit e731024 adds the list to the ECO's
 settings.
 
+Run 17: the record
+------------------
+
+Run 17 is ``signoff run signoff/beas_tg_eco.toml --record -j 7`` on run 16's files, in the checkout
+of run 16 brought to commit 175d8b9, whose changes from 42926d7 touch no input of the layout (the
+spare check's settings, the XOR script's counting and documents). A plain run on a design of over
+10,000 cells includes the kit's extra DRC rules, which a ``--release`` run leaves out, so this is
+the one run that judges release 1.1 with them. It ended in SIGNOFF PASS in 117 minutes, DRC taking
+the most (7,037 s, 863 KLayout rules with the extra decks against 591 without), and wrote the 20
+figures of runs/signoff.csv::
+
+    PASS  frozen       7 of 7 items passed, 309 s
+    PASS  drc          3 of 3 items passed, 7037 s
+    PASS  faults       1 of 1 items passed, 141 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    figures: bench_vector_rate_mhz=50.005 ... synth_cells=40532 cell_area_um2=6.2786e+05
+      wire_length_um=2.4445e+06 power_mw=103.93 setup_slack_ns=0.019068 hold_slack_ns=0.05171
+    SIGNOFF PASS beas_tg_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Besides the 1,043 Pad.fR markers inside the kit's pad cells, which sign-off notes and does not
+count, no deck left a marker. The faults check planted the gate held open, and the bench failed on
+it. Mutants caught 29 of 30 and 19 of 20 in control, with the two survivors named above; coverage
+99.77% of lines and 99.71% of branches.
+
+The half-clock survey (``make half-clock-paths``) on run 17's slow extraction found the same 358
+groups in func and 344 in mbist as run 13, none negative: the worst is +0.239 ns in func
+(``table_address`` into u_ch1_format's ``macro_read``) and +0.420 ns in mbist (``bist_write`` into
+u_ch0_format's ``bist_macro_read``), against +0.202 ns in run 13.
+
+Run 18: the release
+-------------------
+
+Run 18 is the release 1.1 hand-off, at 8 threads beside the locked limits. A clean checkout of
+commit 175d8b9 built the ECO and both GDS files with the Makefile's targets (``make -j3 eco-synth
+eco-gds eco-base`` and the scan chain list, 67 minutes). Its 6_final.odb and 6_final.def equal run
+16's byte for byte, and its GDS equals run 16's record for record (16,095,177 records) apart from the
+date fields of the library and cell headers. The checkout was then brought to commit c146ec6, which
+adds release 1.1's rows of runs/signoff.csv and the port-slack report and changes no input of the
+layout, and ``make signoff SIGNOFF_FLAGS=--release`` found every stage up to date and ran sign-off
+and the own checks in 56 minutes::
+
+    PASS  frozen       7 of 7 items passed, 356 s
+    PASS  drc          3 of 3 items passed, 2423 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 149 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS beas_tg_eco: 32 passed; not applicable: rebuilt, levels
+
+    check_base_xor: PASS 18 base layers identical, 147 s
+    check_floorplan: PASS
+    scan_shift: chain 0 ok, 3451 bits through 1129 cycles intact    (chains 1 to 3 likewise)
+    xsim: 4788 samples, 0 unknown
+    check_spares: 460 spare gates and flops in 77 clusters, 41051 standard cells without fill and decap, 1.12%
+    check_spares: 2 spare cells in use, not counted as spares
+    check_spares: 4533 flops, farthest 133.3 um from a spare (u_core.u_prefetch.table_index\[0\]$_DFFE_PN0P_), 0 beyond 150 um
+    check_decap: 18765 gaps of 4 sites or more, 0 without decap, 0 sites covered by no cell
+    check_bclk_insertion: tree insertion 1.212 to 1.226 ns, spread 0.014 ns, window 1.1 to 1.7 ns
+    check_current_density: PASS worst 32.3% of the LEF limit
+
+Every figure of the record equals run 17's. DRC ran the main and density rules (591), the kit's
+extra rules being left out at a release of over 10,000 cells. The goals give 0 cells added,
+removed, resized or moved, and nets_rerouted = 7. The changed paths (eco/report.tcl) are those of
+the table above, to the picosecond.
+
+Port slack in func, from run 18's timing tables (``make port-slack``), equal to run 15's::
+
+    vec_data, vec_valid  setup  slow +6.771 ns; fast +6.791 ns
+    vec_data, vec_valid  hold   slow +0.683 ns; fast +1.437 ns
+    vec_stall            setup  slow +0.039 ns; fast +3.872 ns
+    vec_stall            hold   slow +3.799 ns; fast +0.210 ns
+    ev*_data             setup  slow +2.547 ns; fast +3.548 ns
+    ev*_data             hold   slow +2.155 ns; fast +2.230 ns
+    spi_mosi             setup  slow +21.908 ns; fast +23.066 ns
+    spi_mosi             hold   slow +0.547 ns; fast +0.156 ns
+    spi_miso             setup  slow +17.609 ns; fast +21.245 ns
+    spi_miso             hold   slow +5.224 ns; fast +1.900 ns
+
+The continuous integration (``.ci/run`` on a clean clone of c146ec6 with an empty HOME) passed in 28
+minutes, beside run 18's sign-off.
+
+Views
+-----
+
+``make views BEAS_BUILD=build/eco/layout SIGNOFF_DIR=build/signoff/beas_tg_eco`` on run 18 wrote 16
+hand-off views in 17 minutes and read each back (``views: PASS``): the merged GDS, the netlist with
+and without supply pins (207,334 instances each), the abstract LEF (67 pins, 83 bond pad shapes),
+sign-off's SPEF of each corner and SDC of each mode, and an early and a late Liberty model at slow,
+typical and fast, each written in an OpenSTA session that holds that corner's libraries alone. Each
+model's 42 output arcs equal the netlist's latest (late model) or earliest (early model) delays, and
+its 14 input checks the netlist's setup or hold slack, within 0.0001 ns. The netlist with its SPEF
+and SDC gives sign-off's slack (+0.0191 ns in func and mbist, +2.0398 ns in shift, at slow). The
+early models' output delays lie below the late ones' by up to 0.051 ns at slow, 0.036 ns at typical
+and 0.023 ns at fast (``ev0_clk``), which is what hold read through a late-only model of release 1.0
+gave away. ``make check-bad-models`` on these views caught all five damaged models (an arc deleted, a
+delay raised by 0.01 ns, a hold check deleted, the late delays written as early ones, and a session
+with a second corner's library). The views equal those made from run 17's files, the GDS and SPEF
+files' date lines aside.
+
 What is left
 ------------
 
-- A full sign-off of release 1.1 with a verdict: a ``--record`` run to give runs/signoff.csv its
-  release 1.1 figures, then ``signoff run signoff/beas_tg_eco.toml --release``.
-- ``make views`` on the release 1.1 database and its sign-off.
-- doc/integration.rst still gives the figures of runs 11 to 13.
+Nothing of the release is open. The weaknesses that stay are listed in the README.

@@ -8,7 +8,8 @@ timing clock, at about 31,000 cells.
 
 ![Layout, coloured by unit](runs/layout.png)
 
-The picture shows the final routed design of run 16 (release 1.1), with decap and fill left out: channel 1 in
+The picture shows the final routed design of release 1.1 (run 16, whose database run 18 rebuilt
+byte for byte), with decap and fill left out: channel 1 in
 red (north), channel 0 in blue (south), the vector front end and SRAM registers in green, the
 control units in orange, the SRAMs in light grey and the pads in purple. Unnamed logic and repair
 buffers are dark grey. runs/place.png shows the placement of run 9.
@@ -44,30 +45,38 @@ tie net and the two new nets), and stops if any cell was added, removed, moved o
 detailed placement runs. The GDS steps are the flow's own, run on the ECO's database and, for the
 XOR, on the archived one.
 
-Run 16 built release 1.1 from a clean checkout of commit 42926d7 with `make -j3 signoff
-SIGNOFF_FLAGS=--record` at 8 threads: the ECO stage took 35 minutes while the 1.0 GDS was streamed
-beside it, the 1.1 GDS 32 more, and sign-off started 67 minutes after the checkout. Its sign-off run passed 28 checks (equiv against the
-patched synthesis, frozen on the 1.0 database, bench, gate simulation of the patched netlist,
-slack, power, IR, LVS and mutants among them) and was stopped after 85 minutes, with DRC (the kit's
-extra rules, which a plain run includes and a `--release` run above 10,000 cells leaves out) and the
-faults check still running, so that this work could land. It has no verdict: release 1.1 is not
-signed off yet, and runs/signoff.csv holds no release 1.1 figures for the record check. Every project check
-passed on run 16's database (run from the project checkout on the same files, because the
-checkout's own loop was still behind sign-off): the changed paths, the base-layer XOR (18 layers
-below Metal1 identical to release 1.0), the floorplan and scan check, the scan shift simulation
-through all four chains, the patched RTL's reset simulation, spares (460 unused, 1.12%, farthest
-flop 133.3 um; spare_8_inv and spare_8_mux2 in use as planned), decap in every gap, the bclk tree
-and current density. In mbist, the path into the pattern register went from +6.183 to +5.875 ns of
-setup at slow and from +0.226 to +0.282 ns of hold at fast, and the mode's worst slack stayed at
-+0.019 ns and +0.090 ns (runs/12-release-1.1.rst).
+Release 1.1 is signed off on run 18, at 8 threads beside the locked limits. A clean checkout of
+commit 175d8b9 built the ECO and both GDS files with the Makefile's own targets (67 minutes); it was
+then brought to commit c146ec6, which adds only release 1.1's rows of runs/signoff.csv and the
+port-slack report (no input of the layout), and `make signoff SIGNOFF_FLAGS=--release` found every
+stage up to date and ran sign-off and the own checks (56 minutes). Sign-off ended in SIGNOFF PASS
+with `--release` (32 checks passed, rebuilt and levels not applicable; lock, frozen 7 of 7, goals,
+faults and record passing), and every project check passed on the same files:
+the changed paths, the base-layer XOR (18 layers below Metal1 identical to release 1.0), the
+floorplan and scan check, the scan shift simulation through all four chains, the patched RTL's
+reset simulation, spares (460 unused, 1.12%, farthest flop 133.3 um; spare_8_inv and spare_8_mux2
+in use as planned), decap in all 18,765 gaps, the bclk tree (1.212 to 1.226 ns) and current density
+(32.3%). Setup is +0.019 ns at slow and hold +0.052 ns at fast, as in release 1.0: in mbist the path
+into the pattern register went from +6.183 to +5.875 ns of setup at slow and from +0.226 to +0.282
+ns of hold at fast, and the mode's worst slack stayed at +0.019 ns and +0.090 ns. `make views` on run
+18 wrote 16 hand-off views, each read back (PASS), with an early and a late Liberty model per
+corner; the early model's output delays are up to 0.051 ns below the late one's at slow
+(runs/12-release-1.1.rst).
 
-To rebuild, run `make signoff` in a clean checkout. It unpacks and checks the archived 1.0
-database, synthesizes the patched RTL for equiv, runs the ECO stage and the flow's GDS steps on
-both layouts, then sign-off with the release 1.1 configuration and the project's own checks on the
-ECO's database, the changed paths and the base-layer XOR among them (about three hours at 8 threads, most of it sign-off). Then `make
-views BEAS_BUILD=build/eco/layout SIGNOFF_DIR=build/signoff/beas_tg_eco` writes the hand-off views,
-and `make spare-map BEAS_BUILD=build/eco/layout` the spare-cell table. No 1.0 layout stage runs
-again.
+The ECO repeats: run 18 rebuilt the 1.1 database and DEF byte for byte equal to those of run 16, a
+clean checkout of commit 42926d7, whose sign-off was stopped without a verdict. Run 17 signed off
+run 16's files with `--record` (SIGNOFF PASS, 31 checks) to write runs/signoff.csv; being no
+release, it also ran the kit's extra DRC rules, which a `--release` run of over 10,000 cells leaves
+out, and they left no marker (863 rules, 117 minutes in all).
+
+To rebuild, run `make signoff` in a clean checkout (add `SIGNOFF_FLAGS=--release` for the release
+bars). It unpacks and checks the archived 1.0 database, synthesizes the patched RTL for equiv, runs
+the ECO stage and the flow's GDS steps on both layouts, then sign-off with the release 1.1
+configuration and the project's own checks on the ECO's database, the changed paths and the
+base-layer XOR among them: about two hours at 8 threads with `--release` (run 18), and three
+without, since a plain run includes the kit's extra DRC rules. Then `make views
+BEAS_BUILD=build/eco/layout SIGNOFF_DIR=build/signoff/beas_tg_eco` writes the hand-off views, and
+`make spare-map BEAS_BUILD=build/eco/layout` the spare-cell table. No 1.0 layout stage runs again.
 
 ## Release 1.0
 
@@ -116,55 +125,58 @@ No setting makes two builds agree. `setarch -R` repeats one command in one envir
 another path or environment gives another fixed order. Sorting the held sinks by name made the
 clock tree stage repeat byte for byte in two trial runs, but that changes a stage script of the
 frozen 1.0 layout, so it is not made here. Release 1.1 starts from the archived database instead,
-and its ECO stage orders nothing by handle.
+and its ECO stage orders nothing by handle: two clean checkouts (runs 16 and 18) built equal 1.1
+databases and DEFs, byte for byte.
 
 ## Targets and results
 
-Figures come from run 13 (commit 57cbc37, recorded in runs/11-trim.rst) unless the row names
-another run. Run 15 (the release 1.0 hand-off) and run 16 (release 1.1) are recorded in
-runs/12-release-1.1.rst; run 16's sign-off has no verdict yet.
+Figures come from run 18, the release 1.1 hand-off (commit c146ec6, SIGNOFF PASS with `--release`,
+recorded in runs/12-release-1.1.rst), unless the row names another run. Rows that name run 13
+(commit 57cbc37, runs/11-trim.rst) measure what the later runs did not measure again.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | 57cbc37, run 13 (sign-off bench) |
-| First-edge latency, worst of all four bclk phases | at most 20 clocks | 17.86 | 57cbc37, run 13 (sign-off bench) |
-| Cells (synthesized, ABC buffers removed) | about 31,000 (ceiling 62,000) | 31,676 at HQ_DEPTH 12 | 57cbc37, run 13 |
-| Setup at slow, routed, func and mbist | met | +0.043 ns (vec_stall); internal +0.130 ns | 57cbc37, run 13 |
-| Setup at typical and fast, and in shift | met | +1.552 ns typical, +2.252 ns fast; shift +2.040 ns slow | 57cbc37, run 13 |
-| Half-clock paths at slow | met | +0.202 ns worst of 358 groups (func) and 344 (mbist); the SPI read-back is full-clock | 57cbc37, run 13 (scripts/half_clock_paths.tcl) |
-| Hold, routed, every mode at every corner | met | +0.052 ns worst (shift, fast); func +0.106 ns fast | 57cbc37, run 13 |
+| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | c146ec6, run 18 (sign-off bench) |
+| First-edge latency, worst of all four bclk phases | at most 20 clocks | 17.86 | c146ec6, run 18 (sign-off bench) |
+| Cells (synthesized, ABC buffers removed) | about 31,000 (ceiling 62,000) | 31,676 at HQ_DEPTH 12 in the release 1.0 netlist, which the 1.1 layout keeps (run 15: sign-off's logic_cells 31,676); the synthesis of the patched RTL that equiv compares with: 31,612 | dc783d6, run 15; c146ec6, run 18 |
+| Setup at slow, routed, func and mbist | met | +0.019 ns (A_DOUT[28] of u_ch0_offset_a into read data bit 28); vec_stall +0.039 ns | c146ec6, run 18 |
+| Setup at typical and fast, and in shift | met | +1.570 ns typical, +2.246 ns fast; shift +2.040 ns slow | c146ec6, run 18 |
+| Half-clock paths at slow | met | +0.239 ns worst of 358 groups (func), +0.420 ns of 344 (mbist); the SPI read-back is full-clock | 175d8b9, run 17 on run 16's database, which run 18 equals (`make half-clock-paths`) |
+| Hold, routed, every mode at every corner | met | +0.052 ns worst (shift, fast); func +0.108 ns fast | c146ec6, run 18 |
 | Flow report against sign-off, same database | within the record tolerance | equal to the picosecond (-0.047 ns setup at slow) | ca6ff16, run 12; bbaa4f2, run 11 |
-| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at both corners (+2.55 ns setup, +2.15 ns hold at slow) | 57cbc37, run 13 |
-| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.208 to 1.222 ns tree, 1.406 ns from the pad | 57cbc37, run 13 |
-| SRAM pins | Liberty slew and load | met at every pin | 57cbc37, run 13 |
-| Slew on standard-cell nets | Liberty limits | met at every pin | 57cbc37, run 13 |
-| Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | 57cbc37, run 13 |
-| Spares | about 1% of instances, every flop within 150 um | 1.12% (460 unused cells in 77 clusters, 2 in use by the ECO), farthest flop 133.3 um | 42926d7, run 16 (own check) |
-| Power on the workload | (measured for IR) | 103.94 mW | 57cbc37, run 13 |
-| Static IR drop at peak power | at most 1.6% | 1.48% VDD (17.7 mV), 1.315% VSS (15.8 mV) | 57cbc37, run 13 |
-| Current density at 125 C | under 70% of the LEF DC limits | 32.2% worst (was 73.6% in run 11) | 57cbc37, run 13 |
-| Decap in row gaps of four sites or more | every gap | 0 of 18,768 gaps without decap | 57cbc37, run 13 |
-| Antennas | no net over the ratio | none | 57cbc37, run 13 |
-| DRC and LVS of the merged GDS | clean | clean in the main, extra and density rules (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | 57cbc37, run 13 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | 57cbc37, run 13 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (release 1.1 sources) | 42926d7, run 16 sign-off mutants check; 27 of 30, 18 of 20 on the 1.0 sources in run 15 |
+| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at every corner (+2.547 ns setup, +2.155 ns hold at slow, +2.230 ns hold at fast) | c146ec6, run 18 (`make port-slack`) |
+| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.212 to 1.226 ns tree, 1.411 ns from the pad | c146ec6, run 18 (own check) |
+| SRAM pins | Liberty slew and load | met at every pin | c146ec6, run 18 |
+| Slew on standard-cell nets | Liberty limits | met at every pin | c146ec6, run 18 |
+| Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | c146ec6, run 18 |
+| Spares | about 1% of instances, every flop within 150 um | 1.12% (460 unused cells in 77 clusters, 2 in use by the ECO), farthest flop 133.3 um | c146ec6, run 18 (own check) |
+| Power on the workload | (measured for IR) | 103.93 mW | c146ec6, run 18 |
+| Static IR drop at peak power | at most 1.6% | 1.48% VDD (17.7 mV), 1.317% VSS (15.8 mV) | c146ec6, run 18 |
+| Current density at 125 C | under 70% of the LEF DC limits | 32.3% worst (was 73.6% in run 11) | c146ec6, run 18 (own check) |
+| Decap in row gaps of four sites or more | every gap | 0 of 18,765 gaps without decap | c146ec6, run 18 (own check) |
+| Antennas | no net over the ratio | none | c146ec6, run 18 |
+| DRC and LVS of the merged GDS | clean | clean in the main and density rules (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25). The kit's extra rules, which a release run leaves out, clean in run 17 | c146ec6, run 18; 175d8b9, run 17 (extra rules) |
+| Coverage | 90% of lines and branches | 99.77% lines, 99.71% branches | c146ec6, run 18 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | c146ec6, run 18; 27 of 30, 18 of 20 on the 1.0 sources in run 15 |
 | Setup and hold at slow and fast, release 1.0 hand-off | met | +0.019 ns setup (read data bit 28 of u_ch0_offset_a), +0.052 ns hold (shift, fast); SIGNOFF PASS with `--release` | dc783d6, run 15 |
-| Metal-only change, release 1.1 | base layers, placement, clock tree, pins, outline and ports of 1.0 kept; no cell added, removed, moved or resized | sign-off frozen passes (7 of 7); the stage's own check finds all 207,334 cells unchanged; 7 nets rewired | 42926d7, run 16 |
-| Layers below Metal1, 1.1 against 1.0 | identical | 18 layers identical (scripts/check_base_xor.py) | 42926d7, run 16 (own check) |
-| Memory test, SRAM read that does not fire | reported in FAIL | caught at word 165 in a 256x64, a 256x32 and a 256x16 SRAM; release 1.0 misses all three | 42926d7, `make eco-escape` |
-| Changed paths in mbist | met | into the pattern register +5.875 ns setup (slow), +0.282 ns hold (fast) | 42926d7, run 16 (eco/report.tcl) |
+| Metal-only change, release 1.1 | base layers, placement, clock tree, pins, outline and ports of 1.0 kept; no cell added, removed, moved or resized | sign-off frozen passes (7 of 7), the four cell goals are 0 and nets_rerouted is 7; the stage's own check finds all 207,334 cells unchanged | c146ec6, run 18 |
+| Layers below Metal1, 1.1 against 1.0 | identical | 18 layers identical (scripts/check_base_xor.py) | c146ec6, run 18 (own check) |
+| Memory test, SRAM read that does not fire | reported in FAIL | caught at word 165 in a 256x64, a 256x32 and a 256x16 SRAM; release 1.0 misses all three | c146ec6, `make eco-escape` in CI |
+| Changed paths in mbist | met | into the pattern register +5.875 ns setup (slow), +0.282 ns hold (fast) | c146ec6, run 18 (eco/report.tcl) |
+| Hand-off views, release 1.1 | hold through the models not optimistic | an early and a late Liberty model per corner, each within 5 ps of the netlist's min or max delays; 16 views read back | c146ec6, run 18 (`make views`) |
 
 ## What is closed and what is open
 
-Closed: the specification and its three reviews, the RTL of every unit, the testbench with its
+Closed: release 1.1, signed off with `--release` on run 18 with every project check passing and its
+views built, and release 1.0 before it (run 15). Also closed: the specification and its three reviews, the RTL of every unit, the testbench with its
 model (all eleven runs pass), the constraints of the three modes, the flow from synthesis to the GDS
 with a routed ECO stage, scan stitching with its shift simulation, and the project's own checks, each
 shown failing on a damaged input. The RTL is frozen at commit 6905ee3. Release 1.1 changes it only
 through eco/patches, to close the memory test's escape of an SRAM read that does not fire, and
-tests the patched copy. The SPI read-back of the
-TABLE_DATA registers now comes from a rising-edge copy, because the half-clock survey of run 11
-(`make half-clock-paths`) showed it as the only half-clock path that served neither SRAM hold nor
-the event bus, and the only one with negative slack. The SRAM wrappers' falling-edge registers
+tests the patched copy. The SPI read-back of the TABLE_DATA registers now comes from a rising-edge
+copy, because the half-clock survey of run 11 (`make half-clock-paths`) showed it as the only
+half-clock path that served neither SRAM hold nor the event bus, and the only one with negative
+slack; on release 1.1's layout (run 17) the survey's worst group is +0.239 ns. The SRAM wrappers' falling-edge registers
 carry keep, so that each SRAM has its own address and memory test registers.
 
 A trim stage follows the routed ECO. It extracts the ECO's result and mends what the ECO timed
@@ -212,6 +224,10 @@ Weaknesses found and left as they are:
   it does not tell which one the RTL uses. The read that does not fire pins the row stripe.
 - The constraints time port budgets against the pad pins, which is sign-off's default at pads, so
   they do not use at_mean_arrival.
+- The kit's extra DRC rules judged release 1.1 in run 17 only, a plain run on run 16's files; the
+  release run 18 leaves them out, as sign-off does for a release of over 10,000 cells. Run 16's
+  database and DEF equal run 18's byte for byte, and their GDS files differ in the header dates
+  alone. runs/signoff.csv's release 1.1 rows come from run 17, and run 18's figures equal them.
 
 ## Using the repository
 
@@ -224,8 +240,9 @@ command:
 sources and of the patched copy, the memory test escape on both RTL versions, the four-state reset
 simulation of both, the flow through placement and scan stitching, `signoff run --early` on the
 stitched database in every mode, the floorplan and scan target check with its damaged inputs, the
-scan shift simulation, and the project's own checks on damaged inputs. It took 36 minutes at 8
-threads on commit 42926d7, at low priority on a machine busy with two layout runs.
+scan shift simulation, and the project's own checks on damaged inputs. It passed in 28 minutes at 8
+threads on commit c146ec6, at low priority beside a sign-off run, from a clean clone with an empty
+HOME.
 
 | Command | Does |
 |---|---|
@@ -243,6 +260,7 @@ threads on commit 42926d7, at low priority on a machine busy with two layout run
 | `make views` | the hand-off views of the final database into build/beas_tg/views (or BEAS_BUILD's views), each read back in the tool that uses it: the merged GDS, the netlist with and without supply pins, the abstract LEF, an early and a late Liberty model at slow, typical and fast (each within 5 ps of the netlist's earliest or latest delays and its hold or setup slack), sign-off's SPEF of each corner (one extraction rule file, so they differ only in their capacitance scale) and sign-off's SDC of each mode. `make check-bad-models` then shows the model check failing on damaged models |
 | `make spare-map` | doc/spares.rst, the spare-cell clusters of the final database |
 | `make check-base-xor BASE_GDS=... ECO_GDS=...` | the XOR of every layer below Metal1 between a layout and its metal-only ECO |
+| `make port-slack` | the worst slack of each port group at slow and fast, from a sign-off run's timing tables (SIGNOFF_OUT) |
 | `make half-clock-paths` | every group of half-clock paths with its worst slack on sign-off's slow SPEF |
 
 Stages rebuild when the content of their inputs changes, so a fresh checkout over a kept build folder
