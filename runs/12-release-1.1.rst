@@ -240,6 +240,17 @@ Port slack in func, from run 18's timing tables (``make port-slack``), equal to 
 The continuous integration (``.ci/run`` on a clean clone of c146ec6 with an empty HOME) passed in 28
 minutes, beside run 18's sign-off.
 
+Run 19: one command
+-------------------
+
+Run 19 is a clean checkout of commit a36ae57 (release 1.1's documents of runs 17 and 18 added, no
+input of the layout changed) with the one command ``make -j3 signoff SIGNOFF_FLAGS=--release`` at 8
+threads, which built the ECO and both GDS files and then ran sign-off and the own checks, in
+107 minutes. It ended in SIGNOFF PASS with ``--release`` (32 checks passed, record
+passing) and every own check passed, with every figure and changed path equal to run 18's. The ECO
+stage took about 26 minutes (detailed route 20, against 26 in run 16). Its 6_final.odb and 6_final.def equal run 18's byte for
+byte.
+
 Views
 -----
 

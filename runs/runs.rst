@@ -29,3 +29,4 @@ removed. Hold, overflow and DRC are judged from the clock tree on and are blank 
    16, 42926d7, "release 1.1: row-stripe memory test as a metal-only ECO on run 15's archived database, clean checkout", "metal-only ECO, GDS", +0.019, +0.019, 0.00, "met in every mode", 0, "0 router markers; DRC stopped unfinished", "627,860 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`release 1.1 <12-release-1.1.rst>`_"
    17, 175d8b9, "full sign-off with --record on run 16's files, the kit's extra DRC rules included: SIGNOFF PASS, runs/signoff.csv's release 1.1 rows", "sign-off of run 16", +0.019, +0.019, 0.00, "met in every mode", 0, "DRC clean with the extra rules", "627,860 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`release 1.1 <12-release-1.1.rst>`_"
    18, c146ec6, "release 1.1 hand-off: clean checkout, ECO rebuilt byte for byte equal to run 16, make signoff with --release: SIGNOFF PASS, every own check passing, views built", "metal-only ECO, GDS", +0.019, +0.019, 0.00, "met in every mode", 0, "0 router markers; DRC clean", "627,860 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`release 1.1 <12-release-1.1.rst>`_"
+   19, a36ae57, "release 1.1 repeated from a clean checkout with the one command make -j3 signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS, every own check passing, database equal to run 18's", "metal-only ECO, GDS", +0.019, +0.019, 0.00, "met in every mode", 0, "0 router markers; DRC clean", "627,860 um2 cells, 5.76 mm2 die", "31,676 logic cells", "`release 1.1 <12-release-1.1.rst>`_"

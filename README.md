@@ -63,6 +63,11 @@ ns of hold at fast, and the mode's worst slack stayed at +0.019 ns and +0.090 ns
 corner; the early model's output delays are up to 0.051 ns below the late one's at slow
 (runs/12-release-1.1.rst).
 
+Run 19 repeated the hand-off in the plainest form: a clean checkout of commit a36ae57 and one
+command, `make -j3 signoff SIGNOFF_FLAGS=--release`, at 8 threads beside the locked limits. It
+ended in SIGNOFF PASS with `--release` (32 checks passed) and every project check passing, in
+107 minutes, with a 1.1 database and DEF byte for byte equal to run 18's.
+
 The ECO repeats: run 18 rebuilt the 1.1 database and DEF byte for byte equal to those of run 16, a
 clean checkout of commit 42926d7, whose sign-off was stopped without a verdict. Run 17 signed off
 run 16's files with `--record` (SIGNOFF PASS, 31 checks) to write runs/signoff.csv; being no
@@ -125,7 +130,7 @@ No setting makes two builds agree. `setarch -R` repeats one command in one envir
 another path or environment gives another fixed order. Sorting the held sinks by name made the
 clock tree stage repeat byte for byte in two trial runs, but that changes a stage script of the
 frozen 1.0 layout, so it is not made here. Release 1.1 starts from the archived database instead,
-and its ECO stage orders nothing by handle: two clean checkouts (runs 16 and 18) built equal 1.1
+and its ECO stage orders nothing by handle: three clean checkouts (runs 16, 18 and 19) built equal 1.1
 databases and DEFs, byte for byte.
 
 ## Targets and results
