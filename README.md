@@ -136,7 +136,8 @@ databases and DEFs, byte for byte.
 ## Targets and results
 
 Figures come from run 18, the release 1.1 hand-off (commit c146ec6, SIGNOFF PASS with `--release`,
-recorded in runs/12-release-1.1.rst), unless the row names another run. Rows that name run 13
+recorded in runs/12-release-1.1.rst), unless the row names another run. Run 19, the same release
+built from a clean checkout of a36ae57 with one `make signoff`, gave every sign-off figure equal. Rows that name run 13
 (commit 57cbc37, runs/11-trim.rst) measure what the later runs did not measure again.
 
 | Target | Specification | Measured | Commit, run |
