@@ -7,6 +7,7 @@ package sram_fault_pkg;
   localparam int FAULT_STUCK_BIT = 1;
   localparam int FAULT_ALIAS = 2;
   localparam int FAULT_LOST_WRITE = 3;
+  localparam int FAULT_READ_NOT_FIRED = 4;
 
   // The model whose instance path contains fault_instance takes the fault
   int    fault_kind = FAULT_NONE;
@@ -20,6 +21,19 @@ package sram_fault_pkg;
   bit    watch = 1'b0;
   int    rule_violations = 0;
   string first_violation = "";
+
+  // Memory test timing at the pins of each model, by instance path
+  // bist_lead is the count of rising edges from A_BIST_EN rising to the first BIST access, that edge included,
+  // and bist_length the number of BIST accesses in the last unbroken run.
+  int    bist_lead [string];
+  int    bist_length [string];
+
+  // Time of the first rising edge at which a model saw A_BIST_EN high after it was low
+  realtime bist_enable_rise = 0.0;
+
+  // BIST writes with A_BIST_REN high, checked while watch is 1
+  int    write_reads = 0;
+  string first_write_read = "";
 
   function automatic bit path_has(string path, string part);
     if (part.len() == 0 || part.len() > path.len())
@@ -71,6 +85,10 @@ module SRAM_1P_behavioral_bm_bist #(
   string path;
   bit    bist_enable_before;
   bit    access_before;
+  bit    bist_enable_last;
+  bit    lead_open;
+  int    enable_rises;
+  int    access_run;
 
   initial path = $sformatf("%m");
 
@@ -96,11 +114,41 @@ module SRAM_1P_behavioral_bm_bist #(
     // Force a stuck cell on the word as it is read
     if (has_fault(sram_fault_pkg::FAULT_STUCK_BIT) && target == sram_fault_pkg::fault_address)
       word[sram_fault_pkg::fault_bit % P_DATA_WIDTH] = sram_fault_pkg::fault_value;
-    if (enable && read)
+
+    // Leave the output holding the last read when the read of the faulty word does not fire
+    if (enable && read && !(has_fault(sram_fault_pkg::FAULT_READ_NOT_FIRED) && target == sram_fault_pkg::fault_address))
       read_register <= word;
   end
 
   assign A_DOUT = read_register;
+
+  // Record the memory test's timing and check that its writes do not read
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b1) begin
+      enable_rises = bist_enable_last ? enable_rises + 1 : 1;
+      if (!bist_enable_last)
+        sram_fault_pkg::bist_enable_rise = $realtime;
+      lead_open = bist_enable_last ? lead_open : 1'b1;
+      if (A_BIST_MEN === 1'b1) begin
+        if (lead_open)
+          sram_fault_pkg::bist_lead[path] = enable_rises;
+        lead_open = 1'b0;
+        access_run++;
+        if (sram_fault_pkg::watch && A_BIST_WEN === 1'b1 && A_BIST_REN !== 1'b0) begin
+          sram_fault_pkg::write_reads++;
+          if (sram_fault_pkg::write_reads == 1)
+            sram_fault_pkg::first_write_read = $sformatf("%0t: %s writes word %0d with A_BIST_REN %b", $time, path,
+                                                         A_BIST_ADDR, A_BIST_REN);
+        end
+      end
+    end
+    if (A_BIST_MEN !== 1'b1 || A_BIST_EN !== 1'b1) begin
+      if (access_run > 0)
+        sram_fault_pkg::bist_length[path] = access_run;
+      access_run = 0;
+    end
+    bist_enable_last = A_BIST_EN === 1'b1;
+  end
 
   // Check that no access meets a change of A_BIST_EN
   // An access is taken at a clock edge, so the edges on both sides of a change must be idle on both ports.
