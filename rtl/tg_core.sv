@@ -210,6 +210,7 @@ module tg_core #(
     .stall_next(stall_next),
     .tclk(tclk),
     .tclk_rst_n(tclk_rst_n),
+    .tclk_por_n(tclk_por_n),
     .tclk_flush(tclk_flush),
     .read_ready(fifo_ready),
     .read_data(fifo_data),

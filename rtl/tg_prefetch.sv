@@ -28,6 +28,10 @@ module tg_prefetch (
 
   localparam int SET_BITS = 260;
 
+  // The ready buffer holds three sets: head, middle and back. A set taken in clock n frees its entry,
+  // the read for it issues in clock n+1 and its set is ready in clock n+5, so three entries keep one
+  // set per 2 clocks (the read rate) flowing at periods of 2 clocks, in a steady burst, after a skip
+  // and after a restart. Two entries gave at most two sets per 5 clocks.
   logic                issue;
   logic [1:0]          reserved;
   logic [3:0]          index_codes;
@@ -36,17 +40,21 @@ module tg_prefetch (
   logic                read_third;
   logic [SET_BITS-1:0] read_set;
   logic [SET_BITS-1:0] head_set;
+  logic [SET_BITS-1:0] middle_set;
   logic [SET_BITS-1:0] back_set;
+  logic                middle_valid;
   logic                back_valid;
-  logic                head_from_back;
+  logic                head_from_middle;
+  logic                middle_from_back;
   logic                head_from_read;
+  logic                middle_from_read;
   logic                back_from_read;
 
   // Issue a read when a vector waits, no read ran in the last clock and a buffer entry is free
-  assign issue = fifo_ready & !table_access & !mbist_select & !tclk_flush & !reserved[1];
+  assign issue = fifo_ready & !table_access & !mbist_select & !tclk_flush & !(&reserved);
   assign fifo_take = issue;
 
-  // Count the sets held or in flight
+  // Count the sets held or in flight, at most three
   always_ff @(posedge tclk or negedge tclk_rst_n) begin
     if (!tclk_rst_n) begin
       reserved <= '0;
@@ -90,24 +98,37 @@ module tg_prefetch (
                      read_period};
 
   // Steer the ready buffer
-  assign head_from_back = set_take & back_valid;
-  assign head_from_read = read_third & (!set_ready | (set_take & !back_valid));
-  assign back_from_read = read_third & !head_from_read;
+  // A take moves every entry one place towards the head, and a set from the read fills the first
+  // entry that is empty after the move. The reservation count keeps a read from finding all three
+  // entries full.
+  assign head_from_middle = set_take & middle_valid;
+  assign middle_from_back = set_take & back_valid;
+  assign head_from_read = read_third & (set_take ? !middle_valid : !set_ready);
+  assign middle_from_read = read_third & (set_take ? (middle_valid & !back_valid) : (set_ready & !middle_valid));
+  assign back_from_read = read_third & !head_from_read & !middle_from_read;
 
   // Shift the ready buffer
   always_ff @(posedge tclk or negedge tclk_rst_n) begin
     if (!tclk_rst_n) begin
       set_ready <= 1'b0;
+      middle_valid <= 1'b0;
       back_valid <= 1'b0;
       head_set <= '0;
+      middle_set <= '0;
       back_set <= '0;
     end else begin
-      set_ready <= head_from_read | (set_ready & !set_take) | head_from_back;
-      back_valid <= back_from_read | (back_valid & !set_take);
-      if (head_from_back) begin
-        head_set <= back_set;
+      set_ready <= (set_take ? middle_valid : set_ready) | head_from_read;
+      middle_valid <= (set_take ? back_valid : middle_valid) | middle_from_read;
+      back_valid <= (back_valid & !set_take) | back_from_read;
+      if (head_from_middle) begin
+        head_set <= middle_set;
       end else if (head_from_read) begin
         head_set <= read_set;
+      end
+      if (middle_from_back) begin
+        middle_set <= back_set;
+      end else if (middle_from_read) begin
+        middle_set <= read_set;
       end
       if (back_from_read) begin
         back_set <= read_set;

@@ -132,7 +132,8 @@ module tg_regs #(
   assign write_status = write_strobe && (write_address == ADDRESS_STATUS);
   assign write_table_address = write_strobe && (write_address == ADDRESS_TABLE_ADDRESS);
   assign write_table_command = write_strobe && (write_address == ADDRESS_TABLE_COMMAND);
-  assign command_valid = (write_data[1:0] == 2'd1) || (write_data[1:0] == 2'd2);
+  // Only the values 1 and 2 are commands: every other value, whatever its upper bits, is ignored
+  assign command_valid = (write_data == 16'd1) || (write_data == 16'd2);
 
   // Start domain resets
   always_ff @(posedge tclk or negedge tclk_por_n) begin

@@ -9,6 +9,7 @@ module tg_vector_fifo (
   output logic        stall_next,
   input  logic        tclk,
   input  logic        tclk_rst_n,
+  input  logic        tclk_por_n,
   input  logic        tclk_flush,
   output logic        read_ready,
   output logic [11:0] read_data,
@@ -53,8 +54,10 @@ module tg_vector_fifo (
   end
 
   // Measure the fill against the read pointer
-  // The synchronized copies need no clear of their own: each flush ends only after the far side's
-  // pointer has been 0 for more than two clocks of this side, and tg_sync holds those flops.
+  // The synchronized copies have no clear of their own. The tclk copy of the write pointer must take
+  // the cleared pointer before tclk_flush falls, four clocks after the domain reset's release, which
+  // holds only with bclk at about 34 MHz (29.4 ns) or faster against the 7 ns crossing bound. At a
+  // slower bclk a domain reset can replay flushed vectors, so only rst_n may reset the FIFO there.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
       read_pointer_seen[i] = ^(read_gray_synced >> i);
@@ -119,20 +122,29 @@ module tg_vector_fifo (
   end
 
   // Bring the overflow toggle into tclk
+  // The toggle lives in bclk and only rst_n resets it, so its receiver is reset by rst_n alone too: a
+  // receiver cleared by a tclk domain reset would take the toggle's old value as a change after the
+  // release, when the flush mask has already ended.
   tg_sync u_overflow_sync (
     .clock(tclk),
-    .rst_n(tclk_rst_n),
+    .rst_n(tclk_por_n),
     .d(overflow_toggle),
     .q(overflow_toggle_synced)
   );
 
-  // A bclk reset can flip the toggle back to 0, so changes during a flush are not reported.
-  always_ff @(posedge tclk or negedge tclk_rst_n) begin
-    if (!tclk_rst_n) begin
+  always_ff @(posedge tclk or negedge tclk_por_n) begin
+    if (!tclk_por_n) begin
       overflow_toggle_seen <= 1'b0;
-      overflow_pulse <= 1'b0;
     end else begin
       overflow_toggle_seen <= overflow_toggle_synced;
+    end
+  end
+
+  // Changes during a flush are not reported
+  always_ff @(posedge tclk or negedge tclk_rst_n) begin
+    if (!tclk_rst_n) begin
+      overflow_pulse <= 1'b0;
+    end else begin
       overflow_pulse <= (overflow_toggle_synced ^ overflow_toggle_seen) & !tclk_flush;
     end
   end
