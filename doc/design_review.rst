@@ -146,17 +146,21 @@ Second review
        slack covers the changing phase of ``bclk`` against ``tclk``, and one the synchronizer's
        resolution. The latency count is 18.75 clocks at worst, or 19.75 with a late synchronizer.
      - Bench run ``phases`` starts a sustained 20 ns run from each of the four phases and checks
-       that none underruns. Bench run ``latency`` restarts at all four phases and measured 17.86
-       clocks at worst.
+       that none underruns. Bench run ``latency`` restarts at the four ``bclk`` phases of the
+       testbench's one clock offset and measured 17.86 clocks at worst. Over all offsets the
+       pipeline takes up to 18.74 clocks by analysis.
    * - S3
      - critical
      - With the fix of R2 as first written, ``RESET_BCLK`` reaches the ``tclk`` side through a reset
        synchronizer and clears the read pointer asynchronously. The prefetch, which that reset does
        not touch, takes the FIFO output in the same clock. Its index register captures read data that
        is changing towards entry 0, and the pattern runs a set that no vector named.
-     - A domain reset asserts no reset asynchronously. ``tclk_flush`` stops reads and clears the
+     - ``RESET_BCLK`` asserts no reset asynchronously. ``tclk_flush`` stops reads and clears the
        ``tclk`` side of the FIFO synchronously. ``bclk_flush`` reaches the ``bclk`` side through
-       ``tg_sync`` and clears it synchronously. Only ``rst_n`` asserts resets asynchronously.
+       ``tg_sync`` and clears it synchronously. ``RESET_TCLK`` runs the same flush and asserts
+       ``tclk_rst_n`` through the asynchronous clear of the ``tclk`` reset synchronizer, one
+       reset-tree delay after a ``tclk`` edge, which clears the prefetch together with the read
+       pointer. The flush rests on the ``bclk`` limit derived in the plan (Domain reset sequence).
      - Bench run ``resets``. The FIFO storage is first filled with sets that later traffic never
        names, then ``RESET_BCLK`` is applied in mid-traffic at four points of the prefetch, and every
        edge is checked against the accepted vectors. Sign-off ``crossings`` and ``constrained``.
@@ -249,7 +253,9 @@ The state below is that of the design at ``HQ_DEPTH`` 12 with its four scan chai
    * - Bench runs ``workload``, ``latency``, ``phases``, ``resets``, ``edges``, ``limits``,
        ``underrun``, ``tables``, ``mbist``, ``long_offsets`` and ``random``
      - All eleven pass. ``workload`` measured 50.005 vectors per microsecond and ``latency`` 17.86
-       clocks at worst. The queue peaked at 3 entries in ``workload`` and 8 in ``long_offsets``.
+       clocks at worst over the testbench's four ``bclk`` phases at its one clock offset (18.74 over
+       all offsets, by analysis). The queue peaked at 3 entries in ``workload`` and 8 in
+       ``long_offsets``.
    * - Mutants
      - 24 of 30 caught over all modules (26 needed) and 18 of 20 in control logic. The six
        survivors are listed with their reasons in the sign-off pending list.

@@ -68,7 +68,9 @@ that a pattern uses before the sequencer sends it (Loading the tables below). A 
 #. Start the pattern once ``vec_stall`` is low.
 
 Each clock domain can also be reset alone by writing ``RESET_TCLK`` or ``RESET_BCLK`` in ``CTRL``. The
-bits clear themselves once the reset is over. The effect of each is given in the interface (Resets).
+bits clear themselves once the reset is over. The effect of each, and the lowest ``bclk`` frequency at
+which a domain reset may be used, are given in the interface (Resets). With a slower ``bclk``, reset the
+part with ``rst_n``.
 
 Clocks
 ------
@@ -320,7 +322,9 @@ Internal setup WNS, functional and memory test   +0.019 ns slow (an SRAM read pa
 Internal setup WNS, scan shift at 25 MHz         +2.040 ns slow, +4.838 ns fast                 sign-off timing  18
 Hold WNS, every mode                             +0.052 ns fast (shift), +0.264 ns slow         sign-off timing  18
 Vector rate, sustained workload                  50.005 vectors per us                          testbench        18
-First-edge latency, worst ``bclk`` phase         17.86 timing clocks                            testbench        18
+First-edge latency, worst ``bclk`` phase         17.86 timing clocks over the testbench's four  testbench        18
+                                                 ``bclk`` phases at its one clock offset, 18.74
+                                                 over all offsets by analysis of the pipeline
 Power on the workload, typical corner            103.93 mW                                      sign-off power   18
 Power by group                                   pads 39.76 mW, sequential 26.54 mW, clock      sign-off power   18
                                                  20.47 mW, SRAMs 10.84 mW, combinational

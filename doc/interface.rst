@@ -129,10 +129,11 @@ Cycles and edge times
 ---------------------
 
 Each accepted vector starts one tester cycle. The first cycle after a restart starts on a whole timing
-clock. Every later cycle starts one period after the start of the cycle before it, so the rate can change
-on any vector. An edge is due at the cycle start plus its offset. Its integer part is the timing clock in
-which the edge leaves, and its fraction travels with it for the pin electronics' vernier. Offsets can
-exceed the period (up to 1023 clocks), so an edge can trail into later cycles.
+clock. Every later cycle starts one period after the start of the cycle before it, and that period is
+the one in the earlier cycle's set. Each cycle therefore lasts its own set's period, and the rate can
+change on any vector. An edge is due at the cycle start plus its offset. Its integer part is the timing
+clock in which the edge leaves, and its fraction travels with it for the pin electronics' vernier.
+Offsets can exceed the period (up to 1023 clocks), so an edge can trail into later cycles.
 
 A channel sends at most one edge per timing clock. When edges of one channel fall in the same timing
 clock, they are coalesced. The edge with the greatest fraction is sent. Among equal fractions the edge of
@@ -258,7 +259,9 @@ Registers
 ---------
 
 Registers are 16 bits wide. A write to a read-only register or to an unused address has no effect, and an
-unused address reads 0.
+unused address reads 0. Bits that the tables below do not list read 0 and ignore writes. These are
+``CTRL`` bits 3 and 15:6, ``STATUS`` bits 7 and 15:10, ``MBIST_STATUS`` bits 15:9, ``TABLE_ADDRESS`` bits
+15:11, ``TABLE_COMMAND`` bits 14:2, ``CONFIG`` bits 15:5 and bits 15:5 of both queue peaks.
 
 ======= =================== ====== =========================================================
 Address Name                Access Content
@@ -393,7 +396,8 @@ A flag or count event in the clock of a W1C      The event is kept: the flag sta
 write or ``CLEAR_COUNTS``                        count restarts at 1.
 ``MBIST_START`` while ``BUSY`` is 1              Ignored.
 ``MBIST_START`` while ``MBIST_SELECT`` is 0      The start waits, with ``BUSY`` at 1, until
-                                                 ``MBIST_SELECT`` is set.
+                                                 ``MBIST_SELECT`` is set. ``DONE`` and ``FAIL`` keep
+                                                 the previous test's values until the test starts.
 A domain reset written while a reset sequence    The second reset runs after the first ends.
 runs
 ================================================ ===================================================
@@ -409,16 +413,22 @@ whose pointers span both. Vectors in the FIFO and in flight are discarded, and n
 The reset bit reads 1 until both sides of the FIFO are released and their pointers agree, which takes
 under 16 ``tclk`` clocks plus 6 ``bclk`` periods, far less than one SPI frame.
 
+A domain reset behaves this way only while ``bclk`` runs at 34.1 MHz (a period of 29.36 ns) or faster,
+a limit that the plan derives (Domain reset sequence). With a slower ``bclk`` a domain reset can offer
+vectors from before the reset again, and stale words after them, so there you must reset the part with
+``rst_n`` alone.
+
 ========================== ==============================================================================
 Reset                      Effect
 ========================== ==============================================================================
 ``RESET_TCLK``             Resets the time base, prefetch, accumulator, generators, queues, event
                            outputs, counts, flags, the table registers, the memory test engine and its
                            status, and the FIFO. The running pattern and a running memory test stop. The
-                           SPI logic, the ``CTRL`` reset bits, the receiving side of SPI writes and
-                           ``MBIST_SELECT`` are not reset, so the write that started the reset is done
-                           once, the next frame is accepted, and the SRAMs' BIST enable does not change
-                           next to an access. Clear ``MBIST_SELECT`` afterwards as usual.
+                           SPI logic, the ``CTRL`` reset bits, the receiving side of SPI writes, the
+                           ``tclk`` receiver of FIFO overflows and ``MBIST_SELECT`` are not reset. The
+                           write that started the reset is therefore done once, the next frame is
+                           accepted, the reset sets no ``FIFO_OVERFLOW``, and the SRAMs' BIST enable does
+                           not change next to an access. Clear ``MBIST_SELECT`` afterwards as usual.
 ``RESET_BCLK``             Resets the vector receiver and the FIFO. The ``tclk`` logic keeps running, and
                            the pattern underruns once the sets already prefetched are used.
 ========================== ==============================================================================
@@ -426,9 +436,10 @@ Reset                      Effect
 The registers that ``RESET_TCLK`` clears are still held in reset at the rising edge that begins clock 0,
 so they take a write only from clock 1 on. ``MBIST_SELECT`` is not reset and takes every write. A write of
 ``MBIST_SELECT`` and ``MBIST_START`` during the sequence therefore starts no memory test if
-``MBIST_SELECT`` holds the new value from clock 0 or earlier, and starts it if from clock 1 on. At the
-specified ``bclk`` period the reset ends long before the next frame, so this is seen only with a slower
-``bclk``.
+``MBIST_SELECT`` holds the new value from clock 0 or earlier, and starts it if from clock 1 on. Within
+the ``bclk`` limit above, the sequence ends long before the next frame can write. In use this concerns
+only a ``CTRL`` write that sets ``RESET_TCLK``, ``MBIST_SELECT`` and ``MBIST_START`` together, and such a
+write starts no memory test.
 
 During either reset ``vec_stall`` is high. It rises on a ``bclk`` edge before the FIFO is cleared and
 falls once the FIFO is empty on both sides. The first vector offered after ``vec_stall`` falls is

@@ -212,8 +212,27 @@ after it.
 
 The latency is therefore 16.75 clocks at best and 18.75 clocks at worst without metastability. A late
 resolution in the synchronizer gives 19.75, which is still under the 20 clocks that the interface
-allows. The testbench's ``latency`` run restarts the pattern at each of the four phases and measured
-17.86 clocks at worst.
+allows. Worked through the pipeline at every offset between ``tclk`` and ``bclk``, the worst case is
+18.74 clocks, within that bound. The testbench runs the two clocks at one fixed offset, which gives four
+``bclk`` phases. Its ``latency`` run restarts the pattern at each of them and measured 17.86 clocks at
+the worst of the four.
+
+Prefetch
+~~~~~~~~
+
+``tg_prefetch`` reads a vector's set from all seven tables in one clock and keeps up to three ready
+sets, the head, middle and back entries. Each entry holds the 260 bits of a set (the period, both
+channels' offsets and formats, and the two codes), so the buffer holds 780 bits. The accumulator takes
+the head, and a take moves the other entries one place forward. A read issues while a vector waits in
+the FIFO, no read issued in the clock before, and fewer than three sets are held or in flight. The
+prefetch therefore delivers at most one set per 2 clocks, and an SPI table access always finds the
+SRAMs free in the clock after a read.
+
+The depth follows from the turnaround of an entry. A set taken in clock *n* frees its entry, the read
+that refills it issues in clock *n* + 1, and that set is ready in clock *n* + 5. At a period of 2 clocks
+the takes in clocks *n* + 2 and *n* + 4 fall inside this turnaround, so two more sets must already be
+held or in flight. Three entries therefore keep one set per 2 clocks flowing in a steady burst, after a
+skip and after a restart. Two entries would deliver at most two sets in 5 clocks.
 
 Restart delay
 ~~~~~~~~~~~~~
@@ -351,17 +370,29 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously everywhere and released in each domain through a
-``tg_reset_sync``. A reset of one domain alone, started from ``CTRL``, asserts no reset
-asynchronously. It stops reads first and then clears registers synchronously in their own clock.
+``tg_reset_sync``. The two resets of one domain alone, started from ``CTRL``, are asserted in
+different ways:
+
+* ``RESET_BCLK`` asserts no reset asynchronously. ``tclk_flush`` stops FIFO reads and clears the read
+  side in ``tclk``, and ``bclk_flush`` clears the vector receiver and the write side in ``bclk``, each
+  synchronously in its own clock.
+* ``RESET_TCLK`` runs the same flush and also resets the ``tclk`` domain. The registered
+  ``tclk_domain_reset`` drives the asynchronous clear of the ``tclk`` reset synchronizer, so
+  ``tclk_rst_n`` falls one reset-tree delay after the rising edge of ``tclk`` at which ``tclk_flush``
+  rises, and every register on ``tclk_rst_n`` is cleared through its asynchronous reset pin. The
+  release goes through the synchronizer, as for ``rst_n``. The prefetch, which takes the FIFO output,
+  is cleared in the same instant as the read pointer.
 
 =================== =========================================== ===========================================
 Net                 Source                                      Resets
 =================== =========================================== ===========================================
 ``tclk_por_n``      ``rst_n`` through ``tg_reset_sync`` on      domain reset control, the ``CTRL`` reset
                     ``tclk``                                    bits, the ``tclk`` side of the SPI write
-                                                                crossing, the MBIST select register,
-                                                                each wrapper's ``A_BIST_EN`` register,
-                                                                the select history in ``tg_set_tables``
+                                                                crossing, the receiver of the FIFO
+                                                                overflow toggle, the MBIST select
+                                                                register, each wrapper's ``A_BIST_EN``
+                                                                register, the select history in
+                                                                ``tg_set_tables``
 ``tclk_rst_n``      ``rst_n`` or the ``RESET_TCLK`` sequence,   every other ``tclk`` register
                     through ``tg_reset_sync`` on ``tclk``
 ``bclk_rst_n``      ``rst_n`` through ``tg_reset_sync`` on      vector receiver, FIFO write side,
@@ -383,8 +414,11 @@ A write of 1 to ``RESET_TCLK`` or ``RESET_BCLK`` starts the same sequence in ``t
 runs on ``tclk`` and is reset by ``tclk_por_n`` alone:
 
 #. ``tclk_flush`` rises, and for ``RESET_TCLK`` the ``tclk`` domain reset is asserted with it. While
-   ``tclk_flush`` is high the FIFO offers no vector to the prefetch, and its read pointer and
-   synchronized write pointer are cleared synchronously.
+   ``tclk_flush`` is high the FIFO offers no vector to the prefetch, and its read pointer is cleared
+   synchronously. The ``tclk`` copy of the write pointer is not cleared by the flush. It follows the
+   write side through its synchronizer and takes the cleared pointer once the write side has cleared
+   it. (``RESET_TCLK`` clears this copy with ``tclk_rst_n``, but it samples the write pointer again
+   after the release.)
 #. ``bclk_flush`` follows through ``tg_sync`` in ``bclk``. While it is high the vector receiver and the
    FIFO write side are cleared synchronously and the stall register holds ``vec_stall`` high.
 #. After at least 8 clocks, and once ``bclk_flush`` is seen back in ``tclk``, the ``tclk`` domain reset
@@ -392,9 +426,33 @@ runs on ``tclk`` and is reset by ``tclk_por_n`` alone:
 #. Four clocks later ``tclk_flush`` falls. Once ``bclk_flush`` is seen low in ``tclk`` the sequence ends
    and the reset bit clears itself.
 
+The read side must hold the cleared write pointer before ``tclk_flush`` falls. Otherwise it sees the
+old pointer against its cleared read pointer and reads old words from the storage, the flushed vectors
+first, until its pointer wraps at 32. This sets a lower bound on ``bclk``. Count ``tclk`` clocks from
+the first edge after ``bclk_flush`` rises (clock 0), with the 8-clock wait already over, which is the
+worst case:
+
+* ``bclk_flush`` is seen back in ``tclk`` after clock 1, and the sequence takes its release step at
+  clock 2.
+* ``tclk_flush`` falls at clock 6, four clocks after the release.
+* From clock 6 on, the read side uses what the write pointer's synchronizer sampled at clock 5. For
+  ``RESET_TCLK`` that synchronizer leaves reset after clock 4 and first samples at clock 5, which gives
+  the same bound.
+* The write side clears its pointer one ``bclk`` period after ``bclk_flush`` rises, and the cleared
+  pointer reaches the synchronizer within the 7.0 ns bound on every crossing.
+
+With ``bclk_flush`` rising just before clock 0, one ``bclk`` period plus 7.0 ns must therefore fit in
+5 ``tclk`` clocks. The period can be at most 5 x 7.272 - 7.0 = 29.36 ns, and ``bclk`` must run at
+34.1 MHz or faster. The specified 20 ns leaves 9.36 ns. The sequence waits for ``bclk_flush`` to come
+back but not for the cleared pointer, which leaves the write side one ``bclk`` period after
+``bclk_flush`` rises, and that period is what the bound limits.
+
 The ``CTRL`` reset bits and the receiving side of SPI writes stay on ``tclk_por_n``. If the write
 crossing were reset with the domain, its receiver would lose the toggle that it had already seen and
-take the ``RESET_TCLK`` write again after the release, and the reset would repeat.
+take the ``RESET_TCLK`` write again after the release, and the reset would repeat. The receiver of the
+FIFO overflow toggle stays on ``tclk_por_n`` for the same reason. The toggle lives in ``bclk`` and only
+``rst_n`` resets it, so a receiver cleared with the domain could take the toggle's old value for a new
+overflow after the release.
 
 SPI frame reset
 ~~~~~~~~~~~~~~~

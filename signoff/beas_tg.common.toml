@@ -71,7 +71,7 @@ reason = "Gray-coded FIFO pointers and the overflow toggle, each bit through tg_
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_vector_fifo.storage"]
-reason = "A FIFO word is read only after its write pointer has crossed through u_write_gray_sync."
+reason = "A FIFO word is read only after its write pointer has crossed through u_write_gray_sync. After a domain reset this holds only with bclk above about 34 MHz, because the flush does not clear the synchronized write pointer, which must take the cleared pointer before tclk_flush falls."
 
 [[crossing]]
 scheme = "synchroniser"
