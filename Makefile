@@ -14,11 +14,10 @@ XSIM_RTL ?= rtl
 SPARES_IN_USE ?=
 
 include flow/flow.mk
-include eco/eco.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
         check-bad-models scan-shift scan-shift-faults check-spares spare-map port-slack half-clock-paths check-decap check-bclk-insertion check-current-density \
-        check-base-xor check-base-xor-faults signoff signoff-base clean
+        signoff clean
 
 # Function checks on the RTL: lock, design, testbench and mutants
 bench:
@@ -81,15 +80,6 @@ check-current-density: $(BEAS_BUILD)/6_final.odb
 port-slack:
 	python3 scripts/port_slack.py $(SIGNOFF_OUT) func
 
-# Layers below Metal1 of a metal-only ECO's layout against the layout it started from
-check-base-xor:
-	@test -n "$(BASE_GDS)" -a -n "$(ECO_GDS)" || { echo "check-base-xor: FAIL set BASE_GDS and ECO_GDS"; exit 1; }
-	$(PYTHON_EXE) scripts/check_base_xor.py $(BASE_GDS) $(ECO_GDS)
-
-check-base-xor-faults:
-	@test -n "$(BASE_GDS)" || { echo "check-base-xor-faults: FAIL set BASE_GDS"; exit 1; }
-	tests/checks/base_xor.sh $(BASE_GDS) build/checks/base_xor
-
 # Survey of the half-clock paths on sign-off's slow parasitics, in func and mbist
 half-clock-paths: $(BEAS_BUILD)/6_final.odb
 	for mode in func mbist; do \
@@ -99,33 +89,19 @@ half-clock-paths: $(BEAS_BUILD)/6_final.odb
 	  grep -c half-clock build/half_clock_$$mode.txt; \
 	done
 
-# Release 1.1 sign-off: the metal-only ECO on the archived 1.0 layout, the sign-off command, then the
-# project's own checks on the ECO's layout
-# Each own check runs even when an earlier one fails, and the target fails if any of them did. The
-# own checks read the ECO's database, which -o keeps make from rebuilding through the 1.0 stages.
+# Sign-off: every stage rebuilt to the GDS, the sign-off command, then the project's own checks
+# Each own check runs even when an earlier one fails, and the target fails if any of them did.
 OWN_CHECKS = check-floorplan scan-shift xsim check-spares check-decap check-bclk-insertion check-current-density
-ECO_CHECKS = eco-report check-base-xor
-ECO_SETTINGS = -o $(ECO_LAYOUT)/6_final.odb BEAS_BUILD=$(ECO_LAYOUT) CONFIG=$(ECO_CONFIG) SIGNOFF_NAME=beas_tg_eco \
-  FLOORPLAN_DB=$(ECO_LAYOUT)/6_final.odb SCAN_DB=$(ECO_LAYOUT)/6_final.odb SCAN_CHAINS=$(ECO_BASE)/5_2_scan.chains \
-  XSIM_RTL=$(ECO_SOURCE)/rtl BASE_GDS=$(ECO_BASE)/6_final.gds ECO_GDS=$(ECO_LAYOUT)/6_final.gds \
-  SPARES_IN_USE="$(ECO_SPARES_IN_USE)"
+FINAL_SETTINGS = FLOORPLAN_DB=$(BEAS_BUILD)/6_final.odb SCAN_DB=$(BEAS_BUILD)/6_final.odb
 
-signoff: eco-synth $(ECO_LAYOUT)/6_final.gds $(ECO_BASE)/6_final.gds $(ECO_BASE)/5_2_scan.chains
-	failed=""; \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/beas_tg_eco $(SIGNOFF_FLAGS) || failed=" signoff"; \
-	  for check in $(ECO_CHECKS) $(OWN_CHECKS); do $(MAKE) $(ECO_SETTINGS) $$check || failed="$$failed $$check"; done; \
-	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
-
-# Release 1.0 sign-off: every stage rebuilt to the GDS from the frozen sources, the sign-off
-# command, then the project's own checks
-signoff-base: $(BEAS_BUILD)/6_final.gds
+signoff: $(BEAS_BUILD)/6_final.gds
 	failed=""; \
 	  signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/beas_tg $(SIGNOFF_FLAGS) || failed=" signoff"; \
-	  for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	  for check in $(OWN_CHECKS); do $(MAKE) $(FINAL_SETTINGS) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # Continuous integration
-ci: function eco-function eco-escape eco-xsim place early check-floorplan check-floorplan-faults scan-shift xsim check-bad-inputs
+ci: function place early check-floorplan check-floorplan-faults scan-shift xsim check-bad-inputs
 
 clean:
 	rm -rf build/beas_tg build/signoff build/check_floorplan_faults

@@ -52,7 +52,12 @@ foreach inst [$block getInsts] {
     lappend leaf_buffers $inst
   }
 }
-set held_insts [lsort -unique [lmap iterm $held_sinks {$iterm getInst}]]
+# Take the instances in name order, since handles sort by memory address and would change the tree from run to run
+set held_by_name [dict create]
+foreach iterm $held_sinks {
+  dict set held_by_name [[$iterm getInst] getName] [$iterm getInst]
+}
+set held_insts [lmap name [lsort [dict keys $held_by_name]] {dict get $held_by_name $name}]
 set db [ord::get_db]
 foreach inst $held_insts {
   set pins {}

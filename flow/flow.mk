@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BEAS_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BEAS_ROOT := $(abspath $(BEAS_FLOW_DIR)/..)
 BEAS_BUILD ?= $(BEAS_ROOT)/build/beas_tg
-BEAS_THREADS ?= 8
+BEAS_THREADS ?= 12
 
 # Design sources and constraints
 BEAS_VERILOG_FILES ?= $(addprefix $(BEAS_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BEAS_ROOT)/design.json))

@@ -17,3 +17,26 @@ gds = "$build/6_final.gds"
 [sim]
 models = ["tb/sram_fault_model.sv"]
 
+# The memory test clock gate held open, which only the assertion in tg_mbist sees
+[[fault]]
+name = "mbist_gate_open"
+build = "sed -i \"s/clock_enable <= mbist_select || start_request || running || finishing;/clock_enable <= 1'b1;/\" rtl/tg_mbist.sv"
+fails = "bench"
+
+# Reads issued only while fewer than two sets are held, as with a two-entry ready buffer
+[[fault]]
+name = "prefetch_two_sets"
+build = "sed -i 's/!(&reserved)/!reserved[1]/' rtl/tg_prefetch.sv"
+fails = "bench"
+
+# TABLE_COMMAND decoded from bits 1:0 alone
+[[fault]]
+name = "table_command_low_bits"
+build = "sed -i \"s/(write_data == 16'd1) || (write_data == 16'd2)/(write_data[1:0] == 2'd1) || (write_data[1:0] == 2'd2)/\" rtl/tg_regs.sv"
+fails = "bench"
+
+# The overflow toggle's receiver reset by the tclk domain reset
+[[fault]]
+name = "overflow_receiver_domain_reset"
+build = "sed -i 's/tclk_por_n)/tclk_rst_n)/g; s/!tclk_por_n/!tclk_rst_n/g' rtl/tg_vector_fifo.sv"
+fails = "bench"
