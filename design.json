@@ -72,6 +72,7 @@
       "+test=edges",
       "+test=limits",
       "+test=underrun",
+      "+test=prefetch",
       "+test=tables",
       "+test=mbist",
       "+test=long_offsets",

@@ -1594,7 +1594,7 @@ module beas_tg_tb;
         offer.push_back(vector((round ? 8'h3A : 8'h25) + index % 2, index % 2, (index / 2) % 2));
       wait_pattern_done(first, 60);
       read_counts(counts);
-      expect_sustained(label, counts, first, captured.size(), round ? 3 : 1, round == 0);
+      expect_sustained(label, counts, first, captured.size(), round ? 3 : 1, round == 0, round == 1);
       check_restarts(label, 1'b0);
       scoreboard.clear_observed();
     end
@@ -1708,7 +1708,9 @@ module beas_tg_tb;
   endfunction
 
   // Sent edges are the model's at their times, skips remove whole cycles, and underruns restart the pattern
-  task automatic expect_sustained(string label, counts_t counts, int first, int last, int edges_per_cycle, bit under_two);
+  // With one_segment set, the pattern must run without a restart and underrun once, when the FIFO runs dry.
+  task automatic expect_sustained(string label, counts_t counts, int first, int last, int edges_per_cycle, bit under_two,
+                                  bit one_segment = 1'b0);
     longint restarts [int];
     tg_segment model;
     longint offset;
@@ -1781,6 +1783,10 @@ module beas_tg_tb;
     check(!under_two || int'(counts.skipped) + int'(counts.underruns) > 1, $sformatf("%s: every cycle was generated", label));
     check(int'(counts.underruns) >= restarts.size() + 1,
           $sformatf("%s: %0d skipped and %0d underruns for %0d restarts seen", label, counts.skipped, counts.underruns, restarts.size()));
+    if (one_segment)
+      check(restarts.size() == 0 && counts.underruns == 16'd1,
+            $sformatf("%s: UNDERRUN_COUNT %0d and %0d restarts, expected one underrun at the end of the pattern and no restart",
+                      label, counts.underruns, restarts.size()));
 
     // Every cycle but the first has the same number of edges on each channel
     for (int channel = 0; channel < 2; channel++) begin
@@ -1886,6 +1892,150 @@ module beas_tg_tb;
     expect_stream("after underrun", first, captured.size());
     read_counts(counts);
     expect_idle_flags(counts, "after underrun", 1'b1);
+  endtask
+
+  // Prefetch rate at periods of 2 clocks and more
+
+  localparam int SET_LONG = 8'd20;
+  localparam int SET_SHORT = 8'd21;
+  localparam int SET_TRAILING = 8'd22;
+
+  // Check a pattern that must run in one segment and end in its only underrun
+  // The first vector can wait in the FIFO, so the latency limit is not applied here.
+  task automatic expect_one_segment(string label, int first, int count);
+    bit passed;
+    counts_t counts;
+
+    check(captured.size() - first == count, $sformatf("%s: %0d of %0d vectors captured", label, captured.size() - first, count));
+    stream_from(first, captured.size());
+    passed = scoreboard.compare(1'b0, -1);
+    check(passed, $sformatf("%s: %s", label, scoreboard.message));
+    note($sformatf("%s: %0d vectors, edges %0d/%0d", label, captured.size() - first, scoreboard.edges[0], scoreboard.edges[1]));
+    scoreboard.clear_observed();
+
+    read_counts(counts);
+    expect_idle_flags(counts, label, 1'b1);
+    check(counts.underruns == 16'd1, $sformatf("%s: UNDERRUN_COUNT %0d, expected 1 at the end of the pattern", label, counts.underruns));
+    check(counts.vectors == 16'(count), $sformatf("%s: VECTOR_COUNT %0d, expected %0d", label, counts.vectors, count));
+    if (passed)
+      for (int channel = 0; channel < 2; channel++)
+        check(counts.edges[channel] == 16'(scoreboard.edges[channel]),
+              $sformatf("%s: CH%0d_EDGE_COUNT %0d, expected %0d", label, channel, counts.edges[channel], scoreboard.edges[channel]));
+  endtask
+
+  task automatic run_prefetch();
+    timing_set_t set;
+    real held_periods [3] = '{2.0, 2.25, 2.5};
+    int burst_lengths [3] = '{30, 40, 46};
+    int first;
+    string label;
+    bit [15:0] value;
+    counts_t counts;
+
+    note("loading the prefetch sets");
+    set = empty_set(12.0);
+    set_channel(set, 0, format_word(6'b000010, FORMAT_NR, 1'b0), 0.0, 0.25, 0.0, 0.0, 0.0, 0.0);
+    set_channel(set, 1, format_word(6'b000010, FORMAT_NR, 1'b0), 0.0, 1.5, 0.0, 0.0, 0.0, 0.0);
+    load_set(SET_LONG, set);
+    set = empty_set(2.0);
+    set_channel(set, 0, format_word(6'b000010, FORMAT_NR, 1'b0), 0.0, 0.0, 0.0, 0.0, 0.0, 0.0);
+    set_channel(set, 1, format_word(6'b000010, FORMAT_NR, 1'b0), 0.0, 0.0, 0.0, 0.0, 0.0, 0.0);
+    load_set(SET_SHORT, set);
+    set = empty_set(2.75);
+    set_channel(set, 0, format_word(6'b111000, FORMAT_NR, 1'b1), 0.0, 0.0, 0.0, 40.0, 60.25, 80.5);
+    set_channel(set, 1, format_word(6'b111000, FORMAT_NR, 1'b1), 0.0, 0.0, 0.0, 45.0, 65.25, 85.5);
+    load_set(SET_TRAILING, set);
+
+    // Release 16 vectors held in the FIFO by MBIST_SELECT
+    foreach (held_periods[step]) begin
+      label = $sformatf("16 held vectors at %.2f clocks", held_periods[step]);
+      note(label);
+      table_write(0, SET_SHORT, {32'd0, period_of(held_periods[step])});
+      clear_counts();
+      scoreboard.clear_observed();
+      spi_write(REG_CTRL, CTRL_MBIST_SELECT);
+      first = captured.size();
+      for (int index = 0; index < 16; index++)
+        offer.push_back(vector(SET_SHORT, index % 2, (index / 2) % 2));
+      wait_bclk(24);
+      note($sformatf("%s: %0d captured before the release, vec_stall %b", label, captured.size() - first, vec_stall));
+      spi_write(REG_CTRL, 16'h0000);
+      wait_offer_empty();
+      wait_tclk(300);
+      expect_one_segment(label, first, 16);
+    end
+
+    // Run bursts of 2 clocks behind long cycles that fill the FIFO
+    table_write(0, SET_SHORT, {32'd0, period_of(2.0)});
+    foreach (burst_lengths[step]) begin
+      label = $sformatf("%0d cycles at 2 clocks after 24 of 12 clocks", burst_lengths[step]);
+      note(label);
+      clear_counts();
+      scoreboard.clear_observed();
+      first = captured.size();
+      for (int index = 0; index < 24 + burst_lengths[step]; index++)
+        offer.push_back(vector((index < 24) ? SET_LONG : SET_SHORT, index % 2, (index / 2) % 2));
+      wait_pattern_done(first);
+      expect_one_segment(label, first, 24 + burst_lengths[step]);
+    end
+
+    // End a burst at 2.25 clocks with a long cycle, whose vector is captured well before its start
+    label = "12 clocks after 46 cycles at 2.25 clocks";
+    note(label);
+    table_write(0, SET_SHORT, {32'd0, period_of(2.25)});
+    clear_counts();
+    scoreboard.clear_observed();
+    first = captured.size();
+    for (int index = 0; index < 71; index++)
+      offer.push_back(vector((index < 24 || index == 70) ? SET_LONG : SET_SHORT, index % 2, (index / 2) % 2));
+    wait_pattern_done(first);
+    expect_one_segment(label, first, 71);
+
+    // Release 16 held vectors whose trailing edges fill the queues, and keep sending to 140
+    // Cycles are skipped while the merger holds a generator, but every set is ready, so nothing underruns
+    // before the FIFO runs dry.
+    label = "trailing edges at 2.75 clocks";
+    note(label);
+    clear_counts();
+    scoreboard.clear_observed();
+    spi_write(REG_CTRL, CTRL_MBIST_SELECT);
+    first = captured.size();
+    for (int index = 0; index < 140; index++)
+      offer.push_back(vector(SET_TRAILING, 2 + index % 2, 2 + (index / 2) % 2));
+    wait_bclk(24);
+    check(vec_stall === 1'b1, $sformatf("%s: vec_stall is %b with the FIFO held", label, vec_stall));
+    spi_write(REG_CTRL, 16'h0000);
+
+    // Sample the counts while the FIFO still holds vectors, which the live STATUS bits show
+    note($sformatf("%s: released, %0d vectors left to send", label, offer.size()));
+    spi_read(REG_UNDERRUN_COUNT, value);
+    check(value == 16'd0, $sformatf("%s: UNDERRUN_COUNT %0d soon after the release", label, value));
+    note($sformatf("%s: UNDERRUN_COUNT %0d, %0d vectors left to send", label, value, offer.size()));
+    spi_read(REG_STATUS, value);
+    check(value[STATUS_UNDERRUN] == 1'b0 && value[STATUS_RUNNING] == 1'b1 && value[STATUS_FIFO_EMPTY] == 1'b0,
+          $sformatf("%s: STATUS %04h with the FIFO not yet dry, expected RUNNING and no UNDERRUN", label, value));
+    note($sformatf("%s: STATUS %04h, %0d vectors left to send", label, value, offer.size()));
+
+    // Check the sent edges and that the counts add up
+    wait_offer_empty();
+    wait_tclk(200);
+    check(captured.size() - first == 140, $sformatf("%s: %0d of 140 vectors captured", label, captured.size() - first));
+    read_counts(counts);
+    for (int channel = 0; channel < 2; channel++) begin
+      expect_subset($sformatf("%s, channel %0d", label, channel), channel, first, captured.size());
+      check(int'(counts.edges[channel]) == subset_sent,
+            $sformatf("%s: CH%0d_EDGE_COUNT %0d, %0d edges seen", label, channel, counts.edges[channel], subset_sent));
+      check(subset_sent + int'(counts.coalesced[channel]) + int'(counts.late[channel]) + 3 * int'(counts.skipped) == subset_total,
+            $sformatf("%s: channel %0d sent %0d, coalesced %0d, late %0d and %0d skipped cycles do not add up to the %0d edges",
+                      label, channel, subset_sent, counts.coalesced[channel], counts.late[channel], counts.skipped, subset_total));
+    end
+    scoreboard.clear_observed();
+    check(counts.underruns == 16'd1, $sformatf("%s: UNDERRUN_COUNT %0d, expected 1 at the end of the pattern", label, counts.underruns));
+    check(counts.skipped > 16'd0 && counts.status[STATUS_SKIPPED] == 1'b1,
+          $sformatf("%s: SKIPPED_COUNT %0d, STATUS %04h, expected skipped cycles", label, counts.skipped, counts.status));
+    check(counts.vectors == 16'd140, $sformatf("%s: VECTOR_COUNT %0d", label, counts.vectors));
+    check(counts.status[STATUS_RUNNING] == 1'b0 && counts.status[STATUS_FIFO_EMPTY] == 1'b1,
+          $sformatf("%s: STATUS %04h after the pattern", label, counts.status));
   endtask
 
   // Table load, read-back and rewrite
@@ -2022,6 +2172,39 @@ module beas_tg_tb;
           $sformatf("rewrite: new offsets from vector %0d, new period from vector %0d of %0d", changes[0], changes[1], scoreboard.vectors.size()));
     note($sformatf("rewrite: new offsets from vector %0d, new period from vector %0d of %0d", changes[0], changes[1], scoreboard.vectors.size()));
     scoreboard.clear_observed();
+
+    table_command_values();
+  endtask
+
+  // Write TABLE_COMMAND with values other than 1 and 2
+  // MBIST_SELECT holds an accepted access, so bit 15 shows that the ignored writes neither replace nor drop it.
+  task automatic table_command_values();
+    bit [15:0] ignored [6] = '{16'h0005, 16'h0101, 16'h8001, 16'hFFFD, 16'h0006, 16'h4002};
+    bit [63:0] word;
+
+    note("TABLE_COMMAND values other than 1 and 2");
+    chip_reset();
+    spi_write(REG_CTRL, CTRL_MBIST_SELECT);
+    spi_write(REG_TABLE_COMMAND, 16'h0002);
+    expect_register(REG_TABLE_COMMAND, 16'h8002, 16'hFFFF, "TABLE_COMMAND with a read waiting for MBIST_SELECT");
+    foreach (ignored[item]) begin
+      spi_write(REG_TABLE_COMMAND, ignored[item]);
+      expect_register(REG_TABLE_COMMAND, 16'h8002, 16'hFFFF, $sformatf("TABLE_COMMAND after a write of %04h", ignored[item]));
+    end
+    spi_write(REG_CTRL, 16'h0000);
+    expect_register(REG_TABLE_COMMAND, 16'h0002, 16'hFFFF, "TABLE_COMMAND after MBIST_SELECT fell");
+
+    // Ignored commands leave the table word alone
+    table_write(1, 8'h61, 64'h1111_2222_3333_4444);
+    for (int register_index = 0; register_index < 4; register_index++)
+      spi_write(REG_TABLE_DATA0 + 7'(register_index), 16'hABCD);
+    forget_shadow();
+    spi_write(REG_TABLE_COMMAND, 16'h0101);
+    expect_register(REG_TABLE_COMMAND, 16'h0001, 16'hFFFF, "TABLE_COMMAND after a write of 0101");
+    table_read(1, 8'h61, word);
+    check(word == 64'h1111_2222_3333_4444, $sformatf("table 1 set 0x61 reads %016h after TABLE_COMMAND 0101, expected 1111222233334444",
+                                                     word));
+    note($sformatf("table 1 set 0x61 after TABLE_COMMAND 0101: %016h", word));
   endtask
 
   // Stop a memory test with RESET_TCLK and read the half-tested tables through the functional port
@@ -2738,6 +2921,64 @@ module beas_tg_tb;
 
     reset_pulse_in_test_mode();
     start_across_reset_release();
+    overflow_flag_across_tclk_reset();
+  endtask
+
+  // Drop vectors at a full FIFO, clear FIFO_OVERFLOW, then reset the tclk domain with no vector offered
+  // The drops leave the bclk side's overflow toggle changed, and no tclk reset may report that change again.
+  task automatic overflow_flag_across_tclk_reset();
+    int drops [2] = '{1, 3};
+    timing_set_t set;
+    bit [15:0] value;
+    counts_t counts;
+
+    // Load the set again, because the memory tests before have overwritten it
+    forget_shadow();
+    set = empty_set(4.0);
+    set_channel(set, 0, format_word(6'b000110, FORMAT_RZ, 1'b0), 0.0, 0.25, 1.5, 0.0, 0.0, 0.0);
+    set_channel(set, 1, format_word(6'b011000, FORMAT_NR, 1'b0), 0.0, 0.0, 0.0, 0.75, 1.25, 0.0);
+    load_set(SET_RESTART, set);
+
+    foreach (drops[round]) begin
+      note($sformatf("FIFO_OVERFLOW across RESET_TCLK, %0d of %0d vectors dropped", drops[round], 16 + drops[round]));
+      chip_reset();
+
+      // Hold the pattern in the FIFO and overfill it
+      spi_write(REG_CTRL, CTRL_MBIST_SELECT);
+      offer_ignore_stall = 1'b1;
+      for (int index = 0; index < 16 + drops[round]; index++)
+        offer.push_back(vector(SET_RESTART, index % 2, 2 + index % 2));
+      wait_offer_empty();
+      offer_ignore_stall = 1'b0;
+      spi_read(REG_STATUS, value);
+      check(value[STATUS_FIFO_OVERFLOW] == 1'b1, $sformatf("STATUS %04h after %0d of %0d vectors met a full FIFO", value,
+                                                          drops[round], 16 + drops[round]));
+
+      // Let the held vectors run, then clear the flags
+      spi_write(REG_CTRL, 16'h0000);
+      wait_tclk(150);
+      scoreboard.clear_observed();
+      read_counts(counts);
+      check(counts.vectors == 16'd16, $sformatf("VECTOR_COUNT %0d with %0d of %0d vectors dropped", counts.vectors, drops[round],
+                                                16 + drops[round]));
+      spi_write(REG_STATUS, 16'h007F);
+      expect_register(REG_STATUS, 16'h0200, 16'hFFFF, $sformatf("STATUS after clearing the flags, %0d of %0d vectors dropped", drops[round],
+                                                                 16 + drops[round]));
+
+      // Reset the tclk domain twice, with no vector on the bus
+      for (int reset = 1; reset <= 2; reset++) begin
+        ev_stop_allowed = 1'b1;
+        spi_write(REG_CTRL, CTRL_RESET_TCLK);
+        wait_reset_bit(CTRL_RESET_TCLK, $sformatf("RESET_TCLK %0d, %0d of %0d vectors dropped", reset, drops[round], 16 + drops[round]));
+        spi_read(REG_STATUS, value);
+        ev_stop_allowed = 1'b0;
+        check(value == 16'h0200, $sformatf("STATUS %04h after RESET_TCLK %0d, %0d of %0d vectors dropped before, expected 0200",
+                                           value, reset, drops[round], 16 + drops[round]));
+        note($sformatf("STATUS %04h after RESET_TCLK %0d, %0d of %0d vectors dropped before", value, reset, drops[round],
+                       16 + drops[round]));
+      end
+      forget_shadow();
+    end
   endtask
 
   // Run selection
@@ -2803,6 +3044,7 @@ module beas_tg_tb;
       "edges": run_edges();
       "limits": run_limits();
       "underrun": run_underrun();
+      "prefetch": run_prefetch();
       "tables": run_tables();
       "mbist": run_mbist();
       "long_offsets": run_long_offsets();
