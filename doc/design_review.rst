@@ -242,7 +242,8 @@ close the escape below.
 Status of the covering tests
 ----------------------------
 
-The state below is that of the design at ``HQ_DEPTH`` 12 with its four scan chains stitched.
+The state below is that of release 1.2 (run 20), at ``HQ_DEPTH`` 12 with its four scan chains
+stitched.
 
 .. list-table::
    :header-rows: 1
@@ -251,31 +252,26 @@ The state below is that of the design at ``HQ_DEPTH`` 12 with its four scan chai
    * - Test
      - State
    * - Bench runs ``workload``, ``latency``, ``phases``, ``resets``, ``edges``, ``limits``,
-       ``underrun``, ``tables``, ``mbist``, ``long_offsets`` and ``random``
-     - All eleven pass. ``workload`` measured 50.005 vectors per microsecond and ``latency`` 17.86
+       ``underrun``, ``prefetch``, ``tables``, ``mbist``, ``long_offsets`` and ``random``
+     - All twelve pass. ``workload`` measured 50.005 vectors per microsecond and ``latency`` 17.86
        clocks at worst over the testbench's four ``bclk`` phases at its one clock offset (18.74 over
        all offsets, by analysis). The queue peaked at 3 entries in ``workload`` and 8 in
        ``long_offsets``.
    * - Mutants
-     - 24 of 30 caught over all modules (26 needed) and 18 of 20 in control logic. The six
-       survivors are listed with their reasons in the sign-off pending list.
-   * - First synthesis record and queue depth
-     - Written, with the counts of the first full RTL and of the queue at depths 11 to 22 (run
-       records First placement, Queue pipeline and depth, and Review fixes and depth 12).
+     - 29 of 30 caught over all modules (26 needed) and 19 of 20 in control logic (14 needed).
+   * - Faults planted by sign-off
+     - Four of four caught by the bench: the memory test clock gate held open, reads while fewer than
+       two sets are held, ``TABLE_COMMAND`` decoded from bits 1:0, and the FIFO overflow receiver
+       reset by the ``tclk`` domain reset.
    * - Floorplan and scan target check
-     - Passed on the stitched design: four chains of 1,066 and 1,067 flops with seven lockup
-       latches.
+     - Passed on the final design: four chains of 1,191 flops with eight lockup latches.
    * - Scan shift simulation
-     - Passed on the stitched netlist, so R3 is covered for shift. Capture cycles are not
-       simulated.
+     - Passed on the final netlist through all four chains, so R3 is covered for shift. Capture
+       cycles are not simulated.
    * - Sign-off early checks (``lock``, ``exceptions``, ``constrained``, ``sdc``)
-     - Passed in every mode on the placed design.
+     - Passed in every mode on the placed design in CI.
    * - Board-clock insertion script
      - Run on the routed design with sign-off's slow parasitics: the tree reaches the 14 west port
-       registers at 0.995 to 1.005 ns, under the 1.1 ns edge of the window, so R5 is not closed.
-       vec_stall meets setup at slow and hold at fast in the same sign-off run.
+       registers at 1.195 to 1.221 ns, inside the 1.1 to 1.7 ns window, so R5 is closed.
    * - Full sign-off run, with the routed timing
-     - Run once on the routed design (run record Routed sign-off). ``clocks``, ``constrained``,
-       ``exceptions``, ``sdc``, ``size``, ``equiv`` and ``rtl`` passed, and ``crossings`` passes
-       once a stale shift entry is removed. ``slack`` failed on the table read path at slow and on
-       hold in shift, and DRC and LVS gave no verdict.
+     - SIGNOFF PASS (run 20, 30 checks), with setup +0.048 ns at slow and hold +0.050 ns at fast.

@@ -296,53 +296,51 @@ delays are nominal, so your own derates apply to them once.
 Measured figures
 ----------------
 
-The figures below come from run 18, the release 1.1 hand-off (commit c146ec6), recorded in the run
-record Release 1.1. Run 18 is signed off with ``--release``. Port slack is the worst over both
-channels in the functional mode, at the named corner, read by ``make port-slack`` from sign-off's
-timing tables. The layout is release 1.0's in every layer below Metal1 and in all but seven nets, so
-the port figures equal release 1.0's (run 15).
+The figures below come from run 20, the release 1.2 sign-off (commit beeab8d), recorded in the run
+record Release 1.2. Port slack is the worst over both channels in the functional mode, at the named
+corner, read by ``make port-slack`` from sign-off's timing tables.
 
 ================================================ ============================================== ================ =====
 Figure                                           Value                                          Measured by      Run
 ================================================ ============================================== ================ =====
-``vec_data``, ``vec_valid`` setup slack, slow    +6.77 ns                                       sign-off timing  18
-``vec_data``, ``vec_valid`` hold slack, slow     +0.68 ns (+1.44 ns at fast)                    sign-off timing  18
-``vec_stall`` setup slack, slow                  +0.039 ns                                      sign-off timing  18
-``vec_stall`` hold slack, fast                   +0.21 ns                                       sign-off timing  18
-``ev*_data`` setup slack, slow                   +2.55 ns                                       sign-off timing  18
-``ev*_data`` hold slack, slow                    +2.15 ns (+2.23 ns at fast)                    sign-off timing  18
-``spi_mosi`` setup slack, slow                   +21.91 ns                                      sign-off timing  18
-``spi_mosi`` setup, launched on the falling edge +1.91 ns (the slack above less 20 ns)              derived          18
-``spi_miso`` setup slack, slow                   +17.61 ns                                      sign-off timing  18
-``spi_miso`` hold slack, fast                    +1.90 ns                                       sign-off timing  18
-``bclk`` insertion at the west port registers    1.212 to 1.226 ns at slow, inside the 1.1 to   own check        18
-                                                 1.7 ns window, 1.411 ns from the pad
-Internal setup WNS, functional and memory test   +0.019 ns slow (an SRAM read path),            sign-off timing  18
-                                                 +1.570 ns typical, +2.246 ns fast
-Internal setup WNS, scan shift at 25 MHz         +2.040 ns slow, +4.838 ns fast                 sign-off timing  18
-Hold WNS, every mode                             +0.052 ns fast (shift), +0.264 ns slow         sign-off timing  18
-Vector rate, sustained workload                  50.005 vectors per us                          testbench        18
-First-edge latency, worst ``bclk`` phase         17.86 timing clocks over the testbench's four  testbench        18
+``vec_data``, ``vec_valid`` setup slack, slow    +6.76 ns                                       sign-off timing  20
+``vec_data``, ``vec_valid`` hold slack, slow     +0.69 ns (+1.43 ns at fast)                    sign-off timing  20
+``vec_stall`` setup slack, slow                  +0.048 ns                                      sign-off timing  20
+``vec_stall`` hold slack, fast                   +0.21 ns                                       sign-off timing  20
+``ev*_data`` setup slack, slow                   +2.45 ns                                       sign-off timing  20
+``ev*_data`` hold slack, slow                    +2.22 ns (+2.24 ns at fast)                    sign-off timing  20
+``spi_mosi`` setup slack, slow                   +21.87 ns                                      sign-off timing  20
+``spi_mosi`` setup, launched on the falling edge +1.87 ns (the slack above less 20 ns)              derived          20
+``spi_miso`` setup slack, slow                   +17.71 ns                                      sign-off timing  20
+``spi_miso`` hold slack, fast                    +1.88 ns                                       sign-off timing  20
+``bclk`` insertion at the west port registers    1.195 to 1.221 ns at slow, inside the 1.1 to   own check        20
+                                                 1.7 ns window, 1.408 ns from the pad
+Internal setup WNS, functional and memory test   +0.069 ns slow (an SRAM read path),            sign-off timing  20
+                                                 +1.482 ns typical, +2.185 ns fast
+Internal setup WNS, scan shift at 25 MHz         +2.086 ns slow, +4.835 ns fast                 sign-off timing  20
+Hold WNS, every mode                             +0.050 ns fast (reset removal at an event bus  sign-off timing  20
+                                                 beat register), +0.056 ns fast (shift)
+Vector rate, sustained workload                  50.005 vectors per us                          testbench        20
+First-edge latency, worst ``bclk`` phase         17.86 timing clocks over the testbench's four  testbench        20
                                                  ``bclk`` phases at its one clock offset, 18.74
                                                  over all offsets by analysis of the pipeline
-Power on the workload, typical corner            103.93 mW                                      sign-off power   18
-Power by group                                   pads 39.76 mW, sequential 26.54 mW, clock      sign-off power   18
-                                                 20.47 mW, SRAMs 10.84 mW, combinational
-                                                 6.32 mW, of which leakage 0.12 mW
-Static IR drop, VDD                              1.48% (17.7 mV), limit 1.6%                    sign-off IR      18
-Static IR drop, VSS                              1.317% (15.8 mV), limit 1.6%                   sign-off IR      18
-Supply current density at 125 C                  32.3% of the LEF DC limit at worst (Metal1     own check        18
-                                                 VSS rail at (1043.9, 491.4) um), none over
+Power on the workload, typical corner            104.73 mW                                      sign-off power   20
+Power by group                                   pads 39.82 mW, sequential 27.92 mW, clock      sign-off power   20
+                                                 tree 19.23 mW, SRAMs 10.84 mW, combinational
+                                                 6.92 mW, of which leakage 0.12 mW
+Static IR drop, VDD                              1.507% (18.1 mV), limit 1.6%                   sign-off IR      20
+Static IR drop, VSS                              1.359% (16.3 mV), limit 1.6%                   sign-off IR      20
+Supply current density at 125 C                  32.6% of the LEF DC limit at worst, none over  own check        20
                                                  the 70% limit
-Chain 0 (``vec_data[0]`` to ``ev0_data[0]``)     1,130 flops, 1 lockup latch                    scan stitching,  18
+Chain 0 (``vec_data[0]`` to ``ev0_data[0]``)     1,191 flops, 1 lockup latch                    scan stitching,  20
                                                                                                 shift simulation
-Chain 1 (``vec_data[1]`` to ``ev0_data[1]``)     1,129 flops, 2 lockup latches                  scan stitching,  18
+Chain 1 (``vec_data[1]`` to ``ev0_data[1]``)     1,191 flops, 2 lockup latches                  scan stitching,  20
                                                                                                 shift simulation
-Chain 2 (``vec_data[2]`` to ``ev1_data[0]``)     1,129 flops, 3 lockup latches                  scan stitching,  18
+Chain 2 (``vec_data[2]`` to ``ev1_data[0]``)     1,191 flops, 3 lockup latches                  scan stitching,  20
                                                                                                 shift simulation
-Chain 3 (``vec_data[3]`` to ``ev1_data[1]``)     1,129 flops, 2 lockup latches                  scan stitching,  18
+Chain 3 (``vec_data[3]`` to ``ev1_data[1]``)     1,191 flops, 2 lockup latches                  scan stitching,  20
                                                                                                 shift simulation
-Memory test                                      passes, names each faulty SRAM in FAIL, and    testbench        18
+Memory test                                      passes, names each faulty SRAM in FAIL, and    testbench        20
                                                  reports a read that does not fire
 ================================================ ============================================== ================ =====
 
@@ -358,7 +356,7 @@ which are taken as the 125 C limits.
 What is open
 ------------
 
-Release 1.1 (run 18) is signed off with nothing open. ``vec_stall`` keeps only 0.039 ns of setup at
+Release 1.2 (run 20) is signed off with nothing open. ``vec_stall`` keeps only 0.048 ns of setup at
 the slow corner, which the plan's window for the ``bclk`` insertion allows, so a board driver on ``bclk`` that
 is slower than the specification's leaves no room there.
 

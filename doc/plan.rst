@@ -116,8 +116,8 @@ Each chain begins at a ``tg_scan_mux`` (a kept ``sg13g2_mux2_2``) on its ``vec_d
 selected by ``test_mode_synced``. Outside test mode the chain heads see a constant, so in func and
 mbist no path runs from the ``bclk``-timed vector pads into ``tclk`` flops. Scan-out likewise passes
 through a ``tg_scan_mux`` after each channel's beat register on ``ev0_data[1:0]`` and
-``ev1_data[1:0]``. The stitched design has four chains of 1,066 and 1,067 flops with eight lockup
-latches (run record Constraint fixes).
+``ev1_data[1:0]``. The stitched design has four chains of 1,191 flops with eight lockup latches
+(run record Release 1.2).
 
 Memory test select
 ~~~~~~~~~~~~~~~~~~
@@ -667,8 +667,9 @@ The standard-cell rail on Metal1 is 0.44 um wide and may carry 0.31 mA.
 Cell estimate and queue depth
 -----------------------------
 
-The planned counts are per unit. The synthesized count is that of the whole design at the chosen
-depth, with ABC's buffers removed and before the spares are added.
+The planned counts are per unit, and the prefetch's was planned for two ready entries. The
+synthesized count is that of the whole design at the chosen depth, as sign-off counts it (buffers
+and ties aside), before the spares are added.
 
 ================================ ================================ ==============
 Unit                             Module                           Cells
@@ -688,7 +689,7 @@ Pads and hierarchy               ``beas_tg``, ``tg_core``,        200
                                  ``tg_channel``
 Spares                           added in layout                  300
 Total, planned                                                    31,100
-Synthesized, ``HQ_DEPTH`` 12     all units                        31,109
+Synthesized, ``HQ_DEPTH`` 12     all units                        33,051
 ================================ ================================ ==============
 
 ``HQ_DEPTH`` sets the size of both history queues. It was planned at 16 and may lie from 8 to 24. After
@@ -712,8 +713,9 @@ Depth    Cells
 
 Depth 12 comes nearest 31,000, and ``HQ_DEPTH`` is 12. The queue peaks at 8 entries in the long-offset
 run and at 3 in the workload run, so it never fills. With the scan-in muxes and the table write guard
-added, the design synthesizes to the 31,109 cells in the table above, and the layout adds 365 spare
-cells (run record Constraint fixes).
+added, the design synthesized to 31,109 cells (run record Constraint fixes), and releases 1.0 and 1.1
+to 31,676. The prefetch's third ready entry brings release 1.2 to the 33,051 cells in the table
+above, and the layout adds 450 spare cells (run record Release 1.2).
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -727,16 +729,15 @@ grid leaves more than 140 um away. The spare cell map (Spare cells) gives each c
 ties, and ``make spare-map`` writes it again from the final database.
 
 =========================================================== ============ =============
-Figure                                                      Run 12       Target
+Figure                                                      Run 20       Target
 =========================================================== ============ =============
-Share of instances (standard cells without fill and decap)  1.13%        about 1%
-Spare gates and flops                                       462
-Clusters                                                    77
-Farthest flop from a cluster                                133.3 um     150 um
+Share of instances (standard cells without fill and decap)  1.05%        about 1%
+Spare gates and flops                                       450
+Clusters                                                    75
+Farthest flop from a cluster                                134.3 um     150 um
 =========================================================== ============ =============
 
-The figures are those of the spare check in run 12 (run record Closure on sign-off's parasitic
-basis). Run 11 had 1.11%, 444 cells in 74 clusters and 135.0 um.
+The figures are those of the spare check in run 20 (run record Release 1.2).
 
 A metal-only ECO keeps every cell where it is. Activ, GatPoly, the implants and Cont stay as they are,
 and only Metal1 to Metal5 and Via1 to Via4 are drawn again. TopMetal1, TopMetal2 and the Metal5 straps
