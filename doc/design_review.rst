@@ -233,8 +233,8 @@ close the escape below.
        SRAM. Only words 0 and 255, read first after the expected value changes, are caught.
      - Row-stripe background. ``tg_mbist`` XORs the pattern register's input with the lowest bit of the
        word address, so the written and the expected value alternate from word to word and each read
-       of an element expects the complement of the read before it. The XOR is built from a spare mux2
-       and inverter.
+       of an element expects the complement of the read before it. Release 1.1 built the XOR from a
+       spare mux2 and inverter, and release 1.2 synthesizes it.
      - Bench run ``mbist`` of release 1.1: the fault model's read that does not fire, at word 165 of
        one SRAM of each size (tables 4, 0 and 3), must set that SRAM's ``FAIL`` bit alone. It fails on
        the release 1.0 RTL.

@@ -132,8 +132,8 @@ of each port with the select, which keeps a functional access off the macro at t
 Memory test
 ~~~~~~~~~~~
 
-``tg_mbist`` runs March C- on all seven SRAMs through their BIST ports. In release 1.1 it writes a
-row-stripe background. The value that an element writes, and the value that its reads expect, is the
+``tg_mbist`` runs March C- on all seven SRAMs through their BIST ports. From release 1.1 on it writes
+a row-stripe background. The value that an element writes, and the value that its reads expect, is the
 element's March value XORed with the lowest bit of the word address, in every bit of the word. The
 XOR sits at the pattern register (``bist_pattern``), from which the expected value is also taken, so
 writes and expected reads cannot disagree. The interface lists the values at even and odd words.
@@ -147,9 +147,9 @@ the next word's read expects, so a read that does not fire would then be caught 
 
 Release 1.0 used solid backgrounds, with every bit of every word at the element's March value. Each
 read of an element expected what the read before it had returned, so an SRAM whose read did not fire
-passed at every word but 0 and 255, which are read first after the expected value changes. In the
-layout the XOR is built from a spare ``sg13g2_mux2_1`` and ``sg13g2_inv_2``, so release 1.1 changes
-only the metal of release 1.0.
+passed at every word but 0 and 255, which are read first after the expected value changes. Release
+1.1 built the XOR from a spare ``sg13g2_mux2_1`` and ``sg13g2_inv_2`` in metal only. From release 1.2
+it is synthesized with the rest of the logic.
 
 The memory test runs on a clock gated from ``tclk``. Its enable register follows ``mbist_select``, a
 pending start, a running test and the wait for the last compare, one clock late. The gate therefore
