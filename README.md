@@ -184,8 +184,8 @@ command:
 `make ci` runs the function checks (lock, design, testbench, coverage and mutants), the flow through
 placement and scan stitching, `signoff run --early` on the stitched database in every mode, the
 floorplan and scan target check with its damaged inputs, the scan shift simulation, the four-state
-reset simulation, and the project's own checks on damaged inputs. It passed in 10 minutes on commit
-bc678ea, from a clean clone with an empty HOME, at low priority beside a layout build.
+reset simulation, and the project's own checks on damaged inputs. It passed in 9 minutes on commit
+c1c7324, from a clean clone with an empty HOME.
 
 | Command | Does |
 |---|---|
