@@ -239,6 +239,33 @@ close the escape below.
        one SRAM of each size (tables 4, 0 and 3), must set that SRAM's ``FAIL`` bit alone. It fails on
        the release 1.0 RTL.
 
+Release 1.3
+-----------
+
+Release 1.3 moves pads of the ring apart, to close the fault below, which sign-off does not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - critical
+     - The plan kept supply pads apart only from other supply pads. ``iovdd`` on the north side abutted
+       ``spi_sck``, and the kit's decks find contacts 0.175 um apart across that edge (Cnt.b, 0.18 um).
+       Every IOVDD pad breaks Cnt.b against the next pad in pinout order when that is an input or a
+       supply pad, and VDD and IOVDD pads break TV2.b against some supply pads. Sign-off takes the kit's pads as
+       black boxes and reads no cut inside them.
+     - No supply pad abuts another pad. A 10 um filler stands between a supply pad and each
+       neighbouring pad, which takes 50 or 60 um of each row's 80 um of slack.
+     - ``make check-ring-drc``: the kit's main and maximal decks on the ring cut from the GDS, in CI on
+       the placed design and in ``make signoff`` on the final GDS. ``make check-bad-inputs`` moves the
+       north IOVDD pad against ``spi_sck`` and sees Cnt.b.
+
 Status of the covering tests
 ----------------------------
 

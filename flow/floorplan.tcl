@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 puts "beas_tg: $buffers_before buffers before removal, $core_cells standard cells after"
 
 # Size the die from the pad ring
-# A side holds 21 slots of 80 um plus fillers between supply pads, inside a 180 um corner
+# A side holds 21 slots of 80 um plus fillers beside supply pads, inside a 180 um corner
 # and a 70 um bond pad with a 70 um seal-ring offset. The core keeps 30 um inside the pads
 # for the core ring, and its edges sit on the site grid (0.48 um by 3.78 um).
 initialize_floorplan -die_area {0 0 2400 2400} \
@@ -57,26 +57,27 @@ set pad_order(IO_SOUTH) {
 }
 
 # Place the pads
-# Two supply pads never abut: a 10 um gap between them takes a filler. The rest of the
+# A supply pad never abuts another pad, because some of the kit's supply pads break Cnt.b and
+# TV2.b at the shared edge. A 10 um gap on each such side takes a filler. The rest of the
 # 1760 um row is split between its two ends, so every gap is a multiple of 5 um and the
 # 1 um and 2 um fillers, which break latch-up rule LU.d, are never needed.
 set supply_gap 10.0
 set row_length 1760.0
 set row_start 320.0
 foreach row {IO_WEST IO_NORTH IO_EAST IO_SOUTH} {
-  set supply_pairs 0
+  set supply_gaps 0
   set previous ""
   foreach pad $pad_order($row) {
-    if {[regexp {^(io)?v(dd|ss)_} $pad] && [regexp {^(io)?v(dd|ss)_} $previous]} {
-      incr supply_pairs
+    if {$pad ne "" && $previous ne "" && ([regexp {^(io)?v(dd|ss)_} $pad] || [regexp {^(io)?v(dd|ss)_} $previous])} {
+      incr supply_gaps
     }
     set previous $pad
   }
-  set end_gap [expr {($row_length - 80.0 * [llength $pad_order($row)] - $supply_gap * $supply_pairs) / 2.0}]
+  set end_gap [expr {($row_length - 80.0 * [llength $pad_order($row)] - $supply_gap * $supply_gaps) / 2.0}]
   set location [expr {$row_start + $end_gap}]
   set previous ""
   foreach pad $pad_order($row) {
-    if {[regexp {^(io)?v(dd|ss)_} $pad] && [regexp {^(io)?v(dd|ss)_} $previous]} {
+    if {$pad ne "" && $previous ne "" && ([regexp {^(io)?v(dd|ss)_} $pad] || [regexp {^(io)?v(dd|ss)_} $previous])} {
       set location [expr {$location + $supply_gap}]
     }
     if {$pad != ""} {
@@ -89,7 +90,7 @@ foreach row {IO_WEST IO_NORTH IO_EAST IO_SOUTH} {
     set location [expr {$location + 80.0}]
     set previous $pad
   }
-  puts "beas_tg: $row placed with $end_gap um at each end and $supply_pairs supply gaps"
+  puts "beas_tg: $row placed with $end_gap um at each end and $supply_gaps gaps beside supply pads"
 }
 set pad_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 foreach pad_cell $pad_cells {
