@@ -40,3 +40,15 @@ fails = "bench"
 name = "overflow_receiver_domain_reset"
 build = "sed -i 's/tclk_por_n)/tclk_rst_n)/g; s/!tclk_por_n/!tclk_rst_n/g' rtl/tg_vector_fifo.sv"
 fails = "bench"
+
+# The merger's wrap-around compare of head clocks with OR for the second XOR
+[[fault]]
+name = "merger_wrap_compare"
+build = "sed -i '/assign first_is_earlier/s/ ^ (/ | (/' rtl/tg_history_queue.sv"
+fails = "bench"
+
+# A RESET_TCLK start that arrives during a running sequence dropped instead of kept
+[[fault]]
+name = "queued_tclk_reset_dropped"
+build = "sed -i '/pending_tclk <= 1/{n;s/state == IDLE/state != IDLE/}' rtl/tg_clock_reset.sv"
+fails = "bench"

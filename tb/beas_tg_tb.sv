@@ -616,6 +616,7 @@ module beas_tg_tb;
   bit        ev_idle_checked [2] = '{1'b0, 1'b0};
   int        ev_stops [2] = '{0, 0};
   realtime   ev_restart [2] = '{0.0, 0.0};
+  longint    time_base_zero = 0;
 
   function automatic void ev_change(int channel);
     if (!ev_changed[channel])
@@ -628,6 +629,11 @@ module beas_tg_tb;
     realtime gap;
     observed_t item;
     logic [8:0] slot;
+
+    // Note clock 0 of the time base, in whose middle ev0_clk first rises after a tclk reset
+    if (channel == 0 && (!ev_started[0] || $realtime - ev_last_rise[0] > 2.0 * tclk_period + 0.002))
+      time_base_zero = tclk_count;
+
     if (ev_watch) begin
       if (ev_started[channel]) begin
         gap = $realtime - ev_last_rise[channel];
@@ -1899,6 +1905,8 @@ module beas_tg_tb;
   localparam int SET_LONG = 8'd20;
   localparam int SET_SHORT = 8'd21;
   localparam int SET_TRAILING = 8'd22;
+  localparam int SET_WRAP_FAR = 8'd23;
+  localparam int SET_WRAP_NEAR = 8'd24;
 
   // Check a pattern that must run in one segment and end in its only underrun
   // The first vector can wait in the FIFO, so the latency limit is not applied here.
@@ -1945,6 +1953,14 @@ module beas_tg_tb;
     set_channel(set, 0, format_word(6'b111000, FORMAT_NR, 1'b1), 0.0, 0.0, 0.0, 40.0, 60.25, 80.5);
     set_channel(set, 1, format_word(6'b111000, FORMAT_NR, 1'b1), 0.0, 0.0, 0.0, 45.0, 65.25, 85.5);
     load_set(SET_TRAILING, set);
+    set = empty_set(0.25);
+    set_channel(set, 0, format_word(6'b111000, FORMAT_NR, 1'b1), 0.0, 0.0, 0.0, 600.5, 601.25, 602.75);
+    set_channel(set, 1, format_word(6'b000111, FORMAT_SBC, 1'b0), 600.25, 601.5, 602.0, 0.0, 0.0, 0.0);
+    load_set(SET_WRAP_FAR, set);
+    set = empty_set(4.0);
+    set_channel(set, 0, format_word(6'b000110, FORMAT_RZ, 1'b0), 0.0, 0.0, 1.0, 0.0, 0.0, 0.0);
+    set_channel(set, 1, format_word(6'b011000, FORMAT_NR, 1'b0), 0.0, 0.0, 0.0, 0.125, 1.5, 0.0);
+    load_set(SET_WRAP_NEAR, set);
 
     // Release 16 vectors held in the FIFO by MBIST_SELECT
     foreach (held_periods[step]) begin
@@ -2036,6 +2052,62 @@ module beas_tg_tb;
     check(counts.vectors == 16'd140, $sformatf("%s: VECTOR_COUNT %0d", label, counts.vectors));
     check(counts.status[STATUS_RUNNING] == 1'b0 && counts.status[STATUS_FIFO_EMPTY] == 1'b1,
           $sformatf("%s: STATUS %04h after the pattern", label, counts.status));
+
+    merge_across_wrap();
+  endtask
+
+  // Merge the two generators' heads across a multiple of 2048 clocks of the time base
+  // The first cycle leaves three edges 600 clocks out in generator 0. The second starts 0.25 clocks later and
+  // is taken with a lead of 5 clocks, so generator 1 offers each of its two edges in the last clock in which
+  // the merger can take it. When a multiple of 2048 lies between the heads, their 12-bit clocks differ in
+  // bit 11, and a merger that takes generator 0 first there makes both edges late.
+  task automatic merge_across_wrap();
+    longint boundary;
+    longint start;
+    int first;
+    string label;
+
+    // Reset, so that the time base counts from a known clock and the first cycle goes to generator 0
+    // Each round takes two cycles, which hands the first cycle of the next round to generator 0 as well.
+    note("merger across a multiple of 2048 clocks of the time base");
+    chip_reset();
+
+    // Take bit 11 rising first and the time base wrapping second, each with room to aim at it
+    for (int round = 0; round < 2; round++) begin
+      boundary = round ? 4096 : 2048;
+      while (boundary - 500 < longint'(tclk_count) - time_base_zero)
+        boundary += 4096;
+      label = $sformatf("merge across time base clock %0d (%0d modulo 4096)", boundary, boundary % 4096);
+      note(label);
+      clear_counts();
+      scoreboard.clear_observed();
+
+      // Hold both vectors in the FIFO, so that the prefetch hands over their sets 2 clocks apart
+      spi_write(REG_CTRL, CTRL_MBIST_SELECT);
+      first = captured.size();
+      offer.push_back(vector(SET_WRAP_FAR, 3, 0));
+      offer.push_back(vector(SET_WRAP_NEAR, 1, 2));
+      wait_offer_empty();
+
+      // Release about 190 clocks before the first cycle starts, which puts that start 300 clocks before the boundary
+      while (longint'(tclk_count) - time_base_zero < boundary - 490)
+        @(posedge tclk);
+      spi_write(REG_CTRL, 16'h0000);
+      wait_tclk(700);
+
+      // Place the first cycle start from generator 0's last channel 0 edge, which lies 602 clocks after it
+      check(scoreboard.observed[0].size() > 0, $sformatf("%s: channel 0 sent nothing", label));
+      if (scoreboard.observed[0].size() > 0) begin
+        start = scoreboard.observed[0][scoreboard.observed[0].size() - 1].clock - 602;
+        check((start + 1 - time_base_zero) / 2048 < (start + 600 - time_base_zero) / 2048,
+              $sformatf("%s: the cycles started at time base clock %0d, with no multiple of 2048 between the two generators' edges",
+                        label, start - time_base_zero));
+        note($sformatf("%s: first cycle at time base clock %0d, generator 1 edges at %0d and %0d, generator 0 edges from %0d",
+                       label, start - time_base_zero, start - time_base_zero, start + 1 - time_base_zero,
+                       start + 600 - time_base_zero));
+      end
+      expect_one_segment(label, first, 2);
+    end
   endtask
 
   // Table load, read-back and rewrite
@@ -2916,6 +2988,25 @@ module beas_tg_tb;
       wait_reset_bit(mask, bit_index ? "RESET_BCLK, slow bclk" : "RESET_TCLK, slow bclk");
       ev_stop_allowed = 1'b0;
     end
+
+    // Queue a tclk reset behind a running bclk reset
+    // Within the bclk limit a sequence ends long before the next frame, so only the slow bclk lets the
+    // RESET_TCLK frame land in it. The tclk reset must still run afterwards and clear the table registers.
+    note("RESET_TCLK written during a RESET_BCLK sequence, slow bclk");
+    spi_write(REG_TABLE_DATA1, 16'h5A5A);
+    foreach (stops[channel])
+      stops[channel] = ev_stops[channel];
+    ev_stop_allowed = 1'b1;
+    spi_write(REG_CTRL, CTRL_RESET_BCLK);
+    spi_write(REG_CTRL, CTRL_RESET_TCLK);
+    spi_read(REG_CTRL, value);
+    check(value[0] == 1'b1, $sformatf("CTRL %04h in the frame after a RESET_TCLK written during a RESET_BCLK sequence", value));
+    wait_reset_bit(CTRL_RESET_TCLK | CTRL_RESET_BCLK, "RESET_TCLK queued behind RESET_BCLK");
+    expect_register(REG_TABLE_DATA1, 16'h0000, 16'hFFFF, "TABLE_DATA1 after a RESET_TCLK queued behind RESET_BCLK");
+    ev_stop_allowed = 1'b0;
+    check(ev_stops[0] == stops[0] + 1 && ev_stops[1] == stops[1] + 1,
+          $sformatf("queued RESET_TCLK: event clocks stopped %0d/%0d times", ev_stops[0] - stops[0], ev_stops[1] - stops[1]));
+    note($sformatf("queued RESET_TCLK ran: CTRL %04h during the sequence, event clocks stopped once", value));
     bclk_half = bclk_period / 2.0;
     wait_bclk(2);
 
