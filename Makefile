@@ -12,12 +12,15 @@ SCAN_DB ?= $(BEAS_BUILD)/5_2_scan.odb
 SCAN_CHAINS ?= $(BEAS_BUILD)/5_2_scan.chains
 XSIM_RTL ?= rtl
 SPARES_IN_USE ?=
+RING_THREADS ?= 4
+RING_WORK = build/checks/ring_drc
+RING_GDS ?= $(RING_WORK)/placed/5_place.gds
 
 include flow/flow.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
         check-bad-models scan-shift scan-shift-faults check-spares spare-map port-slack half-clock-paths check-decap check-bclk-insertion check-current-density \
-        signoff clean
+        check-ring-drc signoff clean
 
 # Function checks on the RTL: lock, design, testbench and mutants
 bench:
@@ -49,12 +52,29 @@ xsim:
 	scripts/xsim/run.sh $(XSIM_RTL) build/checks/xsim/$(SIGNOFF_NAME)
 
 # The project's own checks on damaged inputs
-check-bad-inputs: $(BEAS_BUILD)/5_place.odb
-	tests/checks/bad_inputs.sh $(BEAS_BUILD)/5_place.odb build/checks/bad_inputs
+check-bad-inputs: $(BEAS_BUILD)/5_place.odb $(RING_WORK)/placed/5_place.gds
+	RING_THREADS=$(RING_THREADS) tests/checks/bad_inputs.sh $(BEAS_BUILD)/5_place.odb build/checks/bad_inputs \
+	  $(RING_WORK)/placed/5_place.gds
 
 # The views' model read-back on damaged early models, after make views
 check-bad-models:
 	tests/checks/bad_models.sh $(BEAS_BUILD) $(SIGNOFF_DIR) build/checks/bad_models
+
+# Pad ring DRC with the kit's decks, on the final GDS or on a GDS streamed from the placed database
+# Sign-off reads no cut layer inside a pad, so a pad's contacts and vias are judged here.
+$(RING_WORK)/placed/5_place.gds: $(BEAS_BUILD)/5_place.odb
+	mkdir -p $(RING_WORK)/placed
+	BEAS_CHECK_DB=$< BEAS_DEF_OUT=$(RING_WORK)/placed/5_place.def openroad -no_init -exit scripts/write_def.tcl
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BEAS_PLATFORM)/sg13g2.lyt \
+	  --output $(RING_WORK)/placed/5_place.lyt --lef-files $(BEAS_LEF_VIEWS) --reference-dir $(RING_WORK)/placed \
+	  --map-files $(BEAS_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(BEAS_EMPTY_SRAM_CELLS)' klayout -zz -rd design_name=beas_tg -rd in_def=$(RING_WORK)/placed/5_place.def \
+	  -rd in_files="$(BEAS_GDS_VIEWS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(RING_WORK)/placed/5_place.lyt -rd layer_map=$(BEAS_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(RING_WORK)/placed/stream.log 2>&1 || (tail -n 5 $(RING_WORK)/placed/stream.log; exit 1)
+
+check-ring-drc: $(RING_GDS)
+	scripts/check_ring_drc.sh $(RING_GDS) $(RING_WORK)/$(basename $(notdir $(RING_GDS))) $(RING_THREADS)
 
 # Targets that sign-off does not measure, on the final database
 check-spares: $(BEAS_BUILD)/6_final.odb
@@ -91,8 +111,8 @@ half-clock-paths: $(BEAS_BUILD)/6_final.odb
 
 # Sign-off: every stage rebuilt to the GDS, the sign-off command, then the project's own checks
 # Each own check runs even when an earlier one fails, and the target fails if any of them did.
-OWN_CHECKS = check-floorplan scan-shift xsim check-spares check-decap check-bclk-insertion check-current-density
-FINAL_SETTINGS = FLOORPLAN_DB=$(BEAS_BUILD)/6_final.odb SCAN_DB=$(BEAS_BUILD)/6_final.odb
+OWN_CHECKS = check-floorplan scan-shift xsim check-spares check-decap check-bclk-insertion check-current-density check-ring-drc
+FINAL_SETTINGS = FLOORPLAN_DB=$(BEAS_BUILD)/6_final.odb SCAN_DB=$(BEAS_BUILD)/6_final.odb RING_GDS=$(BEAS_BUILD)/6_final.gds
 
 signoff: $(BEAS_BUILD)/6_final.gds
 	failed=""; \
@@ -101,7 +121,7 @@ signoff: $(BEAS_BUILD)/6_final.gds
 	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # Continuous integration
-ci: function place early check-floorplan check-floorplan-faults scan-shift xsim check-bad-inputs
+ci: function place early check-floorplan check-floorplan-faults scan-shift xsim check-bad-inputs check-ring-drc
 
 clean:
 	rm -rf build/beas_tg build/signoff build/check_floorplan_faults

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../.."
 
 placed=${1:-build/beas_tg/5_place.odb}
 work=${2:-build/checks/bad_inputs}
+ring_gds=${3:-build/checks/ring_drc/placed/5_place.gds}
 mkdir -p "$work"
 caught=0
 missed=0
@@ -169,6 +170,15 @@ if diff -q rtl/tg_event_out.sv "$work/xsim_rtl/tg_event_out.sv" > /dev/null; the
   missed=$((missed + 1))
 else
   expect_failure xsim_no_reset "UNKNOWN ev0_clk" scripts/xsim/run.sh "$work/xsim_rtl" "$work/xsim"
+fi
+
+# Move the first north IOVDD pad against its signal neighbour and run the ring DRC
+if klayout -b -r tests/checks/ring_abut.py -rd input="$ring_gds" -rd output="$work/ring_abut.gds" > "$work/ring_abut_make.log" 2>&1; then
+  echo "bad_inputs: $(grep -m1 '^ring_abut:' "$work/ring_abut_make.log")"
+  expect_failure ring_abut "Cnt.b:" scripts/check_ring_drc.sh "$work/ring_abut.gds" "$work/ring_abut" "${RING_THREADS:-4}"
+else
+  echo "bad_inputs: MISSED ring_abut (the damaged ring was not made: $(tail -n 1 "$work/ring_abut_make.log"))"
+  missed=$((missed + 1))
 fi
 
 echo "bad_inputs: $caught caught, $missed missed"
