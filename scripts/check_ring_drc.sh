@@ -27,6 +27,7 @@ gds=$(realpath "$gds")
 # own contacts and vias, and what they meet at each abutment, are judged here on the ring alone.
 echo "ring_drc: cutting the pad ring out of $gds"
 klayout -b -r scripts/ring_cut.py -rd input="$gds" -rd output="$work/ring.gds" \
+  -rd kit_views="$platform/gds/sg13g2_io.gds $platform/gds/bondpad_70x70.gds" \
   > "$work/ring_cut.log" 2>&1 || fail "the ring cut stopped ($(tail -n 1 "$work/ring_cut.log"))"
 top=$(sed -n 's/^ring_cut: wrote .*, top cell //p' "$work/ring_cut.log")
 [ -n "$top" ] || fail "the ring cut wrote no top cell"

@@ -13,6 +13,24 @@ print(f"ring_cut: read {input}, top cell {top.name}, die {top.dbbox()}")
 if abs(top.dbbox().width() - DIE) > 1.0 or abs(top.dbbox().height() - DIE) > 1.0:
     raise RuntimeError(f"ring_cut: the top cell is not the {DIE:.0f} um die")
 
+# Take out the fill
+# Fill squares that cross the cut would break the fill width rules, and sign-off judges the fill,
+# which is not drawn inside the pads. The kit's own cells keep every layer.
+kit_cells = set()
+for library in kit_views.split():
+    kit_layout = pya.Layout()
+    kit_layout.read(library)
+    kit_cells.update(cell.name for cell in kit_layout.each_cell())
+fill_layers = [index for index in layout.layer_indexes() if layout.get_info(index).datatype == 22]
+fill_shapes = 0
+for cell in layout.each_cell():
+    if cell.name in kit_cells:
+        continue
+    for index in fill_layers:
+        fill_shapes += cell.shapes(index).size()
+        cell.shapes(index).clear()
+print(f"ring_cut: {fill_shapes} fill shapes on {len(fill_layers)} layers taken out")
+
 # Cut four strips from the die edge to the pad cells' inner edge
 # Together the strips cover the ring, so a shape cut where two of them meet is whole again in the
 # ring cell. Only wires that leave the ring towards the core stay cut, across their width.
