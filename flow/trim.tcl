@@ -73,9 +73,46 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "beas_tg: [llength $slow_drivers] drivers of nets over their slew or capacitance limit"
 
+# Add the drivers of SRAM inputs within 3% of the SRAMs' slew limit
+# Sign-off's extraction read A_DIN[8] of u_ch0_offset_b 3 ps over the 0.5952 ns limit in run 22,
+# where this stage's own extraction had it just under.
+set sram_slew_limit [expr {0.97 * 0.5952}]
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+foreach pin $sram_pins {
+  if {[get_property $pin slew_max] <= $sram_slew_limit} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver_name [get_full_name $driver]
+    if {[lsearch -exact $slow_drivers $driver_name] < 0} {
+      lappend slow_drivers $driver_name
+      puts [format "beas_tg: %s at %.3f ns, its driver %s buffered" [get_full_name $pin] [get_property $pin slew_max] $driver_name]
+    }
+  }
+}
+
+# List the gates that break an antenna rule
+# Diodes did not hold on u_core.u_scan_in_mux_0.scan in run 22: each round of detailed route put a
+# long Metal2 run back at the flop's D pin. Such a gate gets an sg13g2_buf_8 beside it below, whose
+# input gate is 3.2 times a flop's D, so the same wire has a third of the ratio.
+set antenna_report $::env(BEAS_BUILD)/6_5_trim_antennas_in.rpt
+check_antennas -report_file $antenna_report
+set antenna_pins {}
+set antenna_pin ""
+set channel [open $antenna_report]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin_name master]} {
+    set antenna_pin [expr {[string match sg13g2_antenna* $master] ? "" : [string map {\\ {}} $pin_name]}]
+  } elseif {[string match *VIOLATED* $line] && $antenna_pin ne "" && [lsearch -exact $antenna_pins $antenna_pin] < 0} {
+    lappend antenna_pins $antenna_pin
+  }
+}
+close $channel
+puts "beas_tg: [llength $antenna_pins] gates over an antenna ratio: $antenna_pins"
+
 # Pass a clean database through
 set setup_worst [sta::worst_slack -max -corner slow]
-if {$setup_worst >= $setup_target && $bclk_buffers == 0 && [llength $slow_drivers] == 0} {
+if {$setup_worst >= $setup_target && $bclk_buffers == 0 && [llength $slow_drivers] == 0 && [llength $antenna_pins] == 0} {
   write_db $::env(BEAS_BUILD)/6_5_trim.odb
   puts "beas_tg: no trim needed, ECO database written unchanged after [expr {[clock seconds] - $stage_start}] s"
   exit
@@ -117,6 +154,18 @@ foreach driver_name $slow_drivers {
     -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
     -buffer_name slew_buffer_$index -net_name slew_net_$index
   puts "beas_tg: $driver_name drives [llength $loads] loads through slew_buffer_$index"
+  incr index
+}
+
+# Buffer each gate over an antenna ratio
+set index 0
+foreach pin_name $antenna_pins {
+  set pin [get_pins [string map {\[ \\\[ \] \\\]} $pin_name]]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+  puts "beas_tg: $pin_name takes its wire through antenna_buffer_$index"
   incr index
 }
 
