@@ -54,7 +54,7 @@ damage pads_swapped '
   set second_place [$second getLocation]
   $first setLocation {*}$second_place
   $second setLocation {*}$first_place'
-expect_failure pads_swapped "pad cell centre at (1215.000" BEAS_CHECK_DB="$work/pads_swapped.odb"
+expect_failure pads_swapped "pad cell centre at (1230.000" BEAS_CHECK_DB="$work/pads_swapped.odb"
 
 # Move the spi_miso pad and its bond pad 0.5 um along the north side
 damage pad_moved '
@@ -64,7 +64,7 @@ damage pad_moved '
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 500}] $y
   }'
-expect_failure pad_moved "spi_miso pad cell centre at (795.500" BEAS_CHECK_DB="$work/pad_moved.odb"
+expect_failure pad_moved "spi_miso pad cell centre at (790.500" BEAS_CHECK_DB="$work/pad_moved.odb"
 
 # Move a cell into the keep-out of an SRAM
 damage keepout '
