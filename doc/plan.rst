@@ -117,7 +117,7 @@ selected by ``test_mode_synced``. Outside test mode the chain heads see a consta
 mbist no path runs from the ``bclk``-timed vector pads into ``tclk`` flops. Scan-out likewise passes
 through a ``tg_scan_mux`` after each channel's beat register on ``ev0_data[1:0]`` and
 ``ev1_data[1:0]``. The stitched design has four chains of 1,191 flops with eight lockup latches
-(run record Release 1.2).
+(run record Release 1.3).
 
 Memory test select
 ~~~~~~~~~~~~~~~~~~
@@ -717,7 +717,7 @@ Depth 12 comes nearest 31,000, and ``HQ_DEPTH`` is 12. The queue peaks at 8 entr
 run and at 3 in the workload run, so it never fills. With the scan-in muxes and the table write guard
 added, the design synthesized to 31,109 cells (run record Constraint fixes), and releases 1.0 and 1.1
 to 31,676. The prefetch's third ready entry brings release 1.2 to the 33,051 cells in the table
-above, and the layout adds 450 spare cells (run record Release 1.2).
+above, and the layout adds 462 spare cells in release 1.3 (run record Release 1.3).
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -731,15 +731,15 @@ grid leaves more than 140 um away. The spare cell map (Spare cells) gives each c
 ties, and ``make spare-map`` writes it again from the final database.
 
 =========================================================== ============ =============
-Figure                                                      Run 20       Target
+Figure                                                      Run 22       Target
 =========================================================== ============ =============
-Share of instances (standard cells without fill and decap)  1.05%        about 1%
-Spare gates and flops                                       450
-Clusters                                                    75
-Farthest flop from a cluster                                134.3 um     150 um
+Share of instances (standard cells without fill and decap)  1.08%        about 1%
+Spare gates and flops                                       462
+Clusters                                                    77
+Farthest flop from a cluster                                139.1 um     150 um
 =========================================================== ============ =============
 
-The figures are those of the spare check in run 20 (run record Release 1.2).
+The figures are those of the spare check in run 22 (run record Release 1.3).
 
 A metal-only ECO keeps every cell where it is. Activ, GatPoly, the implants and Cont stay as they are,
 and only Metal1 to Metal5 and Via1 to Via4 are drawn again. TopMetal1, TopMetal2 and the Metal5 straps

@@ -8,54 +8,57 @@ timing clock, at about 31,000 cells.
 
 ![Layout, coloured by unit](runs/layout.png)
 
-The picture shows the final routed design of release 1.2 (run 20), with decap and fill left out:
+The picture shows the final routed design of release 1.3 (run 22), with decap and fill left out:
 channel 1 in red (north), channel 0 in blue (south), the vector front end and SRAM registers in
 green, the control units in orange, the SRAMs in light grey and the pads in purple. Unnamed logic
 and repair buffers are dark grey. runs/place.png shows the placement of run 9.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is laid out from synthesis with release 1.0's flow, whose clock tree stage now takes
-its held sinks in name order (Layout repeatability). Its sources differ from release 1.0's in four
-units:
+Release 1.3 has release 1.2's RTL and a new pad ring. Some of the kit's supply pads break Cnt.b
+and TV2.b where they abut another pad, which sign-off does not see, since it reads the kit's pads
+as black boxes. Every supply pad now stands 10 um from each neighbouring pad, with an I/O filler
+between (doc/pinout.rst, Ring geometry), and the design is laid out again from the floorplan on.
+`make check-ring-drc` runs the kit's main and maximal decks on the ring cut out of the GDS, in CI
+on the placed design and in `make signoff` on the final GDS. The bench has two new cases, each of
+which catches a one-line fault that passed every earlier run: the merger's choice between two heads
+across a multiple of 2048 clocks of the time base (run `prefetch`), and a `RESET_TCLK` written
+while a `RESET_BCLK` sequence runs (run `resets`, with bclk at 500 ns, since within the 34.1 MHz
+limit no frame can reach a running sequence). Both faults are sign-off `[[fault]]` entries.
 
-| Unit | Change |
-|---|---|
-| tg_prefetch | three ready sets (head, middle and back), so the prefetch delivers one set per 2 clocks at periods of 2 clocks in a steady burst, after a skip and after a restart (doc/plan.rst, Prefetch) |
-| tg_regs | only the values 1 and 2 written to TABLE_COMMAND are commands, and every other value is ignored |
-| tg_vector_fifo | the tclk receiver of the FIFO overflow toggle is reset by rst_n alone, so RESET_TCLK sets no FIFO_OVERFLOW |
-| tg_mbist | the memory test's row-stripe background, which release 1.1 made by metal-only ECO |
-
-Release 1.2 is signed off on run 20, at commit beeab8d beside the locked limits: `make -f
-flow/flow.mk gds` at 12 threads (83 minutes from synthesis to the GDS), then `signoff run
-signoff/beas_tg.toml --record` at 8 threads, which ended in SIGNOFF PASS (30 checks passed; frozen,
-rebuilt, levels and record not applicable) in 38 minutes, the kit's extra DRC rules included, and
-wrote runs/signoff.csv. Every project check passed on the same database: the floorplan and scan
+Release 1.3 is signed off on run 22, at commit 0b014a0 beside the locked limits: `make -f
+flow/flow.mk gds` at 12 threads from the new floorplan, with the trim stage and those after it
+built a second time once the first build's sign-off had failed two items (an antenna ratio of
+237.68 on one scan-in net and one SRAM input 3 ps over its slew limit, runs/14-release-1.3.rst),
+then `signoff run signoff/beas_tg.toml --record` at 8 threads, which ended in SIGNOFF PASS
+(30 checks passed; frozen, rebuilt, levels and record not applicable), the kit's extra DRC
+rules included, and wrote runs/signoff.csv. Sign-off's faults check planted six faults (the three
+release 1.2 mends reversed, the memory test clock gate held open and the two new faults), and the
+bench caught all six. Every project check passed on the same database: the floorplan and scan
 check (four chains of 1,191 flops), the scan shift simulation through all four chains, the reset
-simulation, spares (450, 1.05%, farthest flop 134.3 um), decap in all 19,587 gaps, the bclk tree
-(1.195 to 1.221 ns at slow) and current density (32.6%). Sign-off's faults check planted the
-three mends' reversals and the memory test clock gate held open, and the bench caught all four.
-
-Run 21 repeated the hand-off from a clean checkout of commit beeab8d: `make -f flow/flow.mk gds`
-rebuilt the layout (a database and DEF byte for byte equal to run 20's, and a GDS equal in every
-record apart from the header dates), and, brought to commit 47517f8 (documents and runs/signoff.csv
-only), `make signoff SIGNOFF_FLAGS=--release` found every stage up to date and ended in SIGNOFF PASS
-with `--release` (31 checks passed; frozen, rebuilt and levels not applicable; lock, faults and
-record passing) and every project check passing, in 24 minutes, with figures equal to run 20's.
+simulation, spares (462, 1.08%, farthest flop 139.1 um), decap in all 19,595 gaps, the bclk tree
+(1.190 to 1.205 ns at slow), current density (32.7%) and the pad ring DRC (no counted marker of
+either deck).
 
 To rebuild, run `make signoff` in a clean checkout (add `SIGNOFF_FLAGS=--release` for the release
 bars). It runs every stage from synthesis to the GDS at 12 threads, sign-off with
-signoff/beas_tg.toml at 8 threads, and the project's own checks on the final database, in about two
-hours. Then `make views` writes the hand-off views, `make check-bad-models` shows their read-back
-failing on damaged models, and `make spare-map` writes the spare-cell table (doc/spares.rst).
+signoff/beas_tg.toml at 8 threads, and the project's own checks on the final database, in about
+three hours on this machine (run 22's layout took 110 minutes). Then `make views` writes the hand-off views, `make check-bad-models` shows their
+read-back failing on damaged models, and `make spare-map` writes the spare-cell table
+(doc/spares.rst).
 
-Figures that moved from release 1.1: the cell count rose from 31,676 to 33,051 (the third ready entry's 260
-registers and their steering), cell area from 627,860 to 659,607 um2, and power from 103.93 to
-104.73 mW. Setup at slow went from +0.019 to +0.048 ns (vec_stall, now the worst path) and the
-worst internal path from +0.019 to +0.069 ns, and hold from +0.052 to +0.050 ns (the removal check
-of an event bus beat register's reset at fast). The first-edge latency stays at 17.86 clocks.
+Figures that moved from release 1.2: cell area from 659,607 to 658,535 um2 and power from 104.73 to
+104.65 mW. Setup at slow went from +0.048 to +0.066 ns (vec_stall, still the worst path) and the
+worst internal path from +0.069 to +0.146 ns, and hold from +0.050 to +0.061 ns (shift mode at
+fast, into the SPI shift register; func +0.073 ns on `spi_mosi`, whose pad moved). The cell count
+(33,051) and the first-edge latency (17.86 clocks) are unchanged.
 
 ## Earlier releases
+
+Release 1.2 (runs 20 and 21, commits beeab8d and 47517f8, README at commit 292d618) mended three
+faults of release 1.1's RTL in tg_prefetch (three ready sets), tg_regs (TABLE_COMMAND only 1 or 2)
+and tg_vector_fifo (the overflow receiver on rst_n alone), and synthesized the memory test's row
+stripe. Its ring breaks the kit's Cnt.b where supply pads abut (doc/design_review.rst, V1).
 
 Release 1.1 (runs 18 and 19, commit c146ec6 and a36ae57) was a metal-only ECO on the release 1.0
 layout that added the row stripe from two spare cells. Its patches, stage scripts and
@@ -80,46 +83,48 @@ databases are byte for byte equal. The global route database is 60 bytes shorter
 traced, but detailed route of it gave a byte-equal database with the same violation count in every
 iteration, and the ECO, trim and final databases and the DEF are byte for byte equal. The GDS is
 equal in all 16,238,291 records apart from the date fields of its headers. Runs repeat only at the
-same thread count (BEAS_THREADS, 12 by default).
+same thread count (BEAS_THREADS, 12 by default). That was release 1.2's layout. Release 1.3 (run 22) was
+built once, and no second build of it has been compared.
 
 ## Targets and results
 
-Figures come from run 20 (commit beeab8d), recorded in runs/13-release-1.2.rst. Run 21, the release
-1.2 hand-off, rebuilt the same layout byte for byte from a clean checkout, signed it off with
-`--release` and gave every sign-off and own-check figure equal.
+Figures come from run 22 (layout inputs of commit bcf546a, sign-off at commit 0b014a0), recorded in
+runs/14-release-1.3.rst.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | beeab8d, run 20 (sign-off bench) |
-| First-edge latency | at most 20 clocks | 17.86 at the worst of the testbench's four bclk phases at its one clock offset; 18.74 over all offsets by analysis (doc/plan.rst, Pipeline and latency) | beeab8d, run 20 (sign-off bench) |
-| Periods of 2 clocks and more, vectors in the FIFO | no underrun until the FIFO runs dry | one underrun, at the end of each pattern: 16 held vectors at 2, 2.25 and 2.5 clocks, bursts of 30, 40 and 46 cycles of 2 clocks, a 12-clock cycle after 46 of 2.25, and 140 vectors at 2.75 clocks with full history queues (skips only) | beeab8d, run 20 (bench run prefetch) |
-| Cells (buffers and ties aside) | about 31,000 (ceiling 62,000) | 33,051 (sign-off's logic_cells); 42,034 synthesized with ABC's buffers, 4,780 registers | beeab8d, run 20 |
-| Setup at slow, routed, func and mbist | met | +0.048 ns (vec_stall); +0.069 ns internal (A_DOUT[32] of u_ch0_offset_a into read data bit 32) | beeab8d, run 20 |
-| Setup at typical and fast, and in shift | met | +1.482 ns typical, +2.185 ns fast; shift +2.086 ns slow (vec_stall) | beeab8d, run 20 |
-| Half-clock paths at slow | met | +0.305 ns worst of 358 groups (func), +0.321 ns of 344 (mbist) | beeab8d, run 20 (`make half-clock-paths`) |
-| Hold, routed, every mode at every corner | met | +0.050 ns worst (removal at an event bus beat register, func fast); hold +0.056 ns (shift, fast), func +0.087 ns fast | beeab8d, run 20 |
-| Flow report against sign-off, same database | within the record tolerance | equal to the picosecond (+0.048 ns setup at slow) | beeab8d, run 20 |
-| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at every corner (+2.453 ns setup, +2.219 ns hold at slow, +2.243 ns hold at fast) | beeab8d, run 20 (`make port-slack`) |
-| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.195 to 1.221 ns tree, 1.408 ns from the pad | beeab8d, run 20 (own check) |
-| SRAM pins | Liberty slew and load | met at every pin | beeab8d, run 20 |
-| Slew on standard-cell nets | Liberty limits | met at every pin | beeab8d, run 20 |
-| Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | beeab8d, run 20 |
-| Spares | about 1% of instances, every flop within 150 um | 1.05% (450 cells in 75 clusters), farthest flop 134.3 um | beeab8d, run 20 (own check) |
-| Power on the workload | (measured for IR) | 104.73 mW | beeab8d, run 20 |
-| Static IR drop at peak power | at most 1.6% | 1.507% VDD (18.1 mV), 1.359% VSS (16.3 mV) | beeab8d, run 20 |
-| Current density at 125 C | under 70% of the LEF DC limits | 32.6% worst | beeab8d, run 20 (own check) |
-| Decap in row gaps of four sites or more | every gap | 0 of 19,587 gaps without decap | beeab8d, run 20 (own check) |
-| Antennas | no net over the ratio | none | beeab8d, run 20 |
-| DRC and LVS of the merged GDS | clean | clean in 863 rules with the kit's extra rules and density (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | beeab8d, run 20 |
-| Coverage | 90% of lines and branches | 99.77% lines, 99.71% branches | beeab8d, run 20 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | beeab8d, run 20 |
-| Faults planted by sign-off | each caught | 4 of 4 (three mends reversed, memory test clock gate held open) | beeab8d, run 20 |
-| Hand-off views | hold through the models not optimistic | an early and a late Liberty model per corner, each within 5 ps of the netlist's min or max delays and its slack; 16 views read back; early and late differ by up to 0.051 ns at slow | beeab8d, run 20 (`make views`) |
+| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | 0b014a0, run 22 (sign-off bench) |
+| First-edge latency | at most 20 clocks | 17.86 at the worst of the testbench's four bclk phases at its one clock offset; 18.74 over all offsets by analysis (doc/plan.rst, Pipeline and latency) | 0b014a0, run 22 (sign-off bench) |
+| Periods of 2 clocks and more, vectors in the FIFO | no underrun until the FIFO runs dry | one underrun, at the end of each pattern: 16 held vectors at 2, 2.25 and 2.5 clocks, bursts of 30, 40 and 46 cycles of 2 clocks, a 12-clock cycle after 46 of 2.25, and 140 vectors at 2.75 clocks with full history queues (skips only) | 0b014a0, run 22 (bench run prefetch) |
+| Edges across the time base's 2048-clock boundary | every edge at its time | every edge on time, no LATE, across bit 11 rising and across the wrap | 0b014a0, run 22 (bench run prefetch) |
+| Cells (buffers and ties aside) | about 31,000 (ceiling 62,000) | 33,051 (sign-off's logic_cells); 42,034 synthesized with ABC's buffers, 4,780 registers | 0b014a0, run 22 |
+| Setup at slow, routed, func and mbist | met | +0.066 ns (vec_stall); +0.146 ns internal (A_DOUT[38] of u_ch0_offset_a into read data bit 38) | 0b014a0, run 22 |
+| Setup at typical and fast, and in shift | met | +1.436 ns typical, +2.159 ns fast; shift +2.091 ns slow (vec_stall) | 0b014a0, run 22 |
+| Half-clock paths at slow | met | +0.178 ns worst of 360 groups (func), +0.239 ns of 346 (mbist) | 0b014a0, run 22 (`make half-clock-paths`) |
+| Hold, routed, every mode at every corner | met | +0.061 ns worst (shift, fast, SPI shift register); func +0.073 ns fast (spi_mosi); removal +0.126 ns fast | 0b014a0, run 22 |
+| Flow report against sign-off, same database | within the record tolerance | equal to the picosecond (+0.066 ns setup at slow, +0.073 ns func hold at fast) | 0b014a0, run 22 |
+| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at every corner (+2.396 ns setup, +2.460 ns hold at slow, +2.315 ns hold at fast) | 0b014a0, run 22 (`make port-slack`) |
+| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.190 to 1.205 ns tree, 1.381 ns from the pad | 0b014a0, run 22 (own check) |
+| SRAM pins | Liberty slew and load | met at every pin (the trim stage buffers any SRAM input over 97% of its slew limit) | 0b014a0, run 22 |
+| Slew on standard-cell nets | Liberty limits | met at every pin | 0b014a0, run 22 |
+| Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | 0b014a0, run 22 |
+| Spares | about 1% of instances, every flop within 150 um | 1.08% (462 cells in 77 clusters), farthest flop 139.1 um | 0b014a0, run 22 (own check) |
+| Power on the workload | (measured for IR) | 104.65 mW | 0b014a0, run 22 |
+| Static IR drop at peak power | at most 1.6% | 1.395% VDD (16.7 mV), 1.360% VSS (16.3 mV) | 0b014a0, run 22 |
+| Current density at 125 C | under 70% of the LEF DC limits | 32.7% worst | 0b014a0, run 22 (own check) |
+| Decap in row gaps of four sites or more | every gap | 0 of 19,595 gaps without decap | 0b014a0, run 22 (own check) |
+| Antennas | no net over the ratio | none (the first build of run 22 had one, 237.68 against 200) | 0b014a0, run 22 |
+| DRC and LVS of the merged GDS | clean | clean in 863 rules with the kit's extra rules and density (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | 0b014a0, run 22 |
+| DRC of the pad ring inside the pads (own check) | clean | no counted marker of the kit's main or maximal deck; noted: Pad.fR (1,043), Pad.kR (576) and Pad.d1R (4) at the kit's bond pad, metal1_pin_Offgrid (12) in the kit's clamp cells | 0b014a0, run 22 (`make check-ring-drc`) |
+| Coverage | 90% of lines and branches | 99.77% lines, 99.71% branches | 0b014a0, run 22 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 0b014a0, run 22 |
+| Faults planted by sign-off | each caught | 6 of 6 (three mends reversed, memory test clock gate held open, merger wrap compare, queued tclk reset dropped) | 0b014a0, run 22 |
+| Hand-off views | hold through the models not optimistic | an early and a late Liberty model per corner, each read back against the netlist; 16 views written and read back (PASS), five damaged models caught by `make check-bad-models` | 0b014a0, run 22 (`make views`) |
 
 ## What is closed and what is open
 
-Closed: release 1.2, signed off on run 20 with every project check passing and its views built,
-and with `--release` on run 21, and releases 1.1 and 1.0 before it (runs 18 and 15). Also closed:
+Closed: release 1.3, signed off on run 22 with every project check passing, and releases 1.2,
+1.1 and 1.0 before it (runs 20 and 21, 18, 15). Also closed:
 the specification and its three reviews, the RTL of every unit, the testbench with its model (all
 twelve runs pass), the constraints of the three modes, the flow from synthesis to the GDS with a
 routed ECO stage and a trim stage, scan stitching with its shift simulation, and the project's own
@@ -136,8 +141,10 @@ size judged on the extracted wires. The flow times every stage on sign-off's par
 (capacitance times 1.12 at slow and 0.88 at fast, 20 ohm a cut).
 
 A domain reset (RESET_TCLK or RESET_BCLK) discards every vector only with bclk at 34.1 MHz or
-faster (doc/interface.rst, Resets). No test runs a slower bclk, and the limit rests on the plan's
-derivation (Domain reset sequence).
+faster (doc/interface.rst, Resets). The limit rests on the plan's derivation (Domain reset
+sequence). The `resets` run drives domain resets with bclk at 500 and 1,500 ns only to check the
+reset bits and the order of sequences, with no vector in flight, so no test shows the replay below
+the limit.
 
 Weaknesses found and left as they are:
 
@@ -170,9 +177,24 @@ Weaknesses found and left as they are:
   The worst case over all offsets, 18.74 clocks, comes from the plan's analysis of the pipeline
   and is not simulated.
 - The bench holds twelve runs, the most that sign-off takes, so a new case has to join one of them.
-- The kit's extra DRC rules judged release 1.2 in run 20 only, a plain run with `--record`; the
-  release run 21 leaves them out, as sign-off does for a release of over 10,000 cells. Run 21's
-  database, DEF and GDS records equal run 20's.
+- Sign-off's DRC reads the kit's pads as black boxes, so it does not see contacts and vias inside
+  them or where two of them meet. `make check-ring-drc` stands in for it. No signoff/pending row
+  is kept for this, because sign-off's drc check passes and a row under which nothing fails must
+  be removed. The ring check notes without counting Pad.fR (as sign-off does), Pad.d1R and Pad.kR
+  at and inside the kit's bond pad, and grid markers on shapes inside the kit's I/O cells
+  (metal1_pin_Offgrid in its clamp cells). It takes the fill out before the cut, since the cut
+  slices fill squares, so fill near the pads is judged by sign-off alone.
+- The merger case of the `prefetch` run relies on the first cycle after `rst_n` going to generator
+  0, which the interface does not state, and on generator 1's edges having no clock to spare. A
+  pipeline change of a clock or two could leave it passing without reaching the boundary case; its
+  own check only confirms that a multiple of 2048 clocks lay between the generators' edges.
+- The queued `RESET_TCLK` case runs with bclk at 500 ns, below the 34.1 MHz limit of domain
+  resets, because within the limit no SPI frame can reach a running sequence (two CTRL writes land
+  at least about 1.3 us apart, a sequence lasts at most about 0.29 us). Within the limit the fault
+  that drops such a start shows at no port.
+- Release 1.3 is signed off by a plain run with `--record` (run 22), which includes the kit's extra
+  DRC rules. No `--release` run of release 1.3 was made; such a run of over 10,000 cells leaves the
+  extra rules out.
 
 ## Using the repository
 
@@ -184,8 +206,9 @@ command:
 `make ci` runs the function checks (lock, design, testbench, coverage and mutants), the flow through
 placement and scan stitching, `signoff run --early` on the stitched database in every mode, the
 floorplan and scan target check with its damaged inputs, the scan shift simulation, the four-state
-reset simulation, and the project's own checks on damaged inputs. It passed in 9 minutes on commit
-c1c7324, from a clean clone with an empty HOME.
+reset simulation, the project's own checks on damaged inputs, and the pad ring DRC on the placed
+design. It passed in 17 minutes on commit 0b014a0, from a clean clone with an empty HOME (later
+commits change documents, runs/ and the trim stage, which CI does not build).
 
 | Command | Does |
 |---|---|
@@ -195,6 +218,7 @@ c1c7324, from a clean clone with an empty HOME.
 | `make early` | sign-off's constraint checks on the stitched database |
 | `make check-floorplan` | the floorplan and scan target check |
 | `make scan-shift` | the scan shift simulation through all four chains |
+| `make check-ring-drc` | the kit's main and maximal DRC decks on the pad ring cut from a GDS (RING_GDS, by default one streamed from the placed database) |
 | `make signoff` | every stage to the GDS, the full sign-off run with signoff/beas_tg.toml, then each of the project's own checks on the final database |
 | `make views` | the hand-off views of the final database into build/beas_tg/views (or BEAS_BUILD's views), each read back in the tool that uses it: the merged GDS, the netlist with and without supply pins, the abstract LEF, an early and a late Liberty model at slow, typical and fast (each within 5 ps of the netlist's earliest or latest delays and its hold or setup slack), sign-off's SPEF of each corner (one extraction rule file, so they differ only in their capacitance scale) and sign-off's SDC of each mode. `make check-bad-models` then shows the model check failing on damaged models |
 | `make spare-map` | doc/spares.rst, the spare-cell clusters of the final database |
