@@ -12,7 +12,6 @@ SCAN_DB ?= $(BEAS_BUILD)/5_2_scan.odb
 SCAN_CHAINS ?= $(BEAS_BUILD)/5_2_scan.chains
 XSIM_RTL ?= rtl
 SPARES_IN_USE ?=
-RING_THREADS ?= 4
 RING_WORK = build/checks/ring_drc
 RING_GDS ?= $(RING_WORK)/placed/5_place.gds
 
@@ -53,7 +52,7 @@ xsim:
 
 # The project's own checks on damaged inputs
 check-bad-inputs: $(BEAS_BUILD)/5_place.odb $(RING_WORK)/placed/5_place.gds
-	RING_THREADS=$(RING_THREADS) tests/checks/bad_inputs.sh $(BEAS_BUILD)/5_place.odb build/checks/bad_inputs \
+	tests/checks/bad_inputs.sh $(BEAS_BUILD)/5_place.odb build/checks/bad_inputs \
 	  $(RING_WORK)/placed/5_place.gds
 
 # The views' model read-back on damaged early models, after make views
@@ -74,7 +73,7 @@ $(RING_WORK)/placed/5_place.gds: $(BEAS_BUILD)/5_place.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(RING_WORK)/placed/stream.log 2>&1 || (tail -n 5 $(RING_WORK)/placed/stream.log; exit 1)
 
 check-ring-drc: $(RING_GDS)
-	scripts/check_ring_drc.sh $(RING_GDS) $(RING_WORK)/$(basename $(notdir $(RING_GDS))) $(RING_THREADS)
+	scripts/check_ring_drc.sh $(RING_GDS) $(RING_WORK)/$(basename $(notdir $(RING_GDS)))
 
 # Targets that sign-off does not measure, on the final database
 check-spares: $(BEAS_BUILD)/6_final.odb

@@ -3,9 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-gds=${1:?usage: check_ring_drc.sh GDS WORK [THREADS]}
-work=${2:?usage: check_ring_drc.sh GDS WORK [THREADS]}
-threads=${3:-4}
+gds=${1:?usage: check_ring_drc.sh GDS WORK}
+work=${2:?usage: check_ring_drc.sh GDS WORK}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 python=${PYTHON_EXE:-python3}
@@ -32,8 +31,11 @@ klayout -b -r scripts/ring_cut.py -rd input="$gds" -rd output="$work/ring.gds" \
 top=$(sed -n 's/^ring_cut: wrote .*, top cell //p' "$work/ring_cut.log")
 [ -n "$top" ] || fail "the ring cut wrote no top cell"
 
-# Run the main and the maximal deck side by side
-# Both run with the kit's defaults, recommended rules and grid checks included.
+# Run the main and the maximal deck side by side, each in one thread
+# Both run with the kit's defaults, recommended rules and grid checks included. With threads=0 a
+# deck runs every rule in its main thread: KLayout 0.30.8 crashed once with signal 11 in a worker
+# thread of its deep-mode local processor at four threads. On the ring a deck took 300 to 320 s
+# in one thread against 240 to 290 s in four, with the same markers.
 declare -A pids
 for deck in main maximal; do
   if [ $deck = main ]; then
@@ -42,9 +44,9 @@ for deck in main maximal; do
     file=$decks/rule_decks/sg13g2_maximal.drc
   fi
   [ -f "$file" ] || fail "no deck at $file"
-  echo "ring_drc: running the kit's $deck deck on $top with $threads threads"
+  echo "ring_drc: running the kit's $deck deck on $top in one thread"
   klayout -b -r "$file" -rd input="$work/ring.gds" -rd topcell="$top" -rd report="$work/$deck.lyrdb" \
-    -rd log="$work/$deck.log" -rd run_mode=deep -rd threads="$threads" > "$work/$deck.out" 2>&1 &
+    -rd log="$work/$deck.log" -rd run_mode=deep -rd threads=0 > "$work/$deck.out" 2>&1 &
   pids[$deck]=$!
 done
 start=$(date +%s)

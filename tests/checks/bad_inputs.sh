@@ -16,12 +16,14 @@ expect_failure() {
   shift 2
   if "$@" > "$work/$name.log" 2>&1; then
     echo "bad_inputs: MISSED $name (the check passed)"
+    tail -n 5 "$work/$name.log" | sed "s/^/bad_inputs:   $name: /"
     missed=$((missed + 1))
   elif grep -q -- "$message" "$work/$name.log"; then
     echo "bad_inputs: caught $name: $(grep -m1 -- "$message" "$work/$name.log")"
     caught=$((caught + 1))
   else
     echo "bad_inputs: MISSED $name (failed without '$message')"
+    tail -n 5 "$work/$name.log" | sed "s/^/bad_inputs:   $name: /"
     missed=$((missed + 1))
   fi
 }
@@ -175,7 +177,7 @@ fi
 # Move the first north IOVDD pad against its signal neighbour and run the ring DRC
 if klayout -b -r tests/checks/ring_abut.py -rd input="$ring_gds" -rd output="$work/ring_abut.gds" > "$work/ring_abut_make.log" 2>&1; then
   echo "bad_inputs: $(grep -m1 '^ring_abut:' "$work/ring_abut_make.log")"
-  expect_failure ring_abut "Cnt.b:" scripts/check_ring_drc.sh "$work/ring_abut.gds" "$work/ring_abut" "${RING_THREADS:-4}"
+  expect_failure ring_abut "Cnt.b:" scripts/check_ring_drc.sh "$work/ring_abut.gds" "$work/ring_abut"
 else
   echo "bad_inputs: MISSED ring_abut (the damaged ring was not made: $(tail -n 1 "$work/ring_abut_make.log"))"
   missed=$((missed + 1))

@@ -19,8 +19,8 @@ Release 1.3 has release 1.2's RTL and a new pad ring. Some of the kit's supply p
 and TV2.b where they abut another pad, which sign-off does not see, since it reads the kit's pads
 as black boxes. Every supply pad now stands 10 um from each neighbouring pad, with an I/O filler
 between (doc/pinout.rst, Ring geometry), and the design is laid out again from the floorplan on.
-`make check-ring-drc` runs the kit's main and maximal decks on the ring cut out of the GDS, in CI
-on the placed design and in `make signoff` on the final GDS. The bench has two new cases, each of
+`make check-ring-drc` runs the kit's main and maximal decks, each in one thread, on the ring cut out
+of the GDS, in CI on the placed design and in `make signoff` on the final GDS. The bench has two new cases, each of
 which catches a one-line fault that passed every earlier run: the merger's choice between two heads
 across a multiple of 2048 clocks of the time base (run `prefetch`), and a `RESET_TCLK` written
 while a `RESET_BCLK` sequence runs (run `resets`, with bclk at 500 ns, since within the 34.1 MHz
@@ -184,6 +184,10 @@ Weaknesses found and left as they are:
   at and inside the kit's bond pad, and grid markers on shapes inside the kit's I/O cells
   (metal1_pin_Offgrid in its clamp cells). It takes the fill out before the cut, since the cut
   slices fill squares, so fill near the pads is judged by sign-off alone.
+- KLayout 0.30.8 crashed once (signal 11 in a worker thread of its deep-mode local processor)
+  while the ring check ran a kit deck with four threads in CI. The ring check now runs each deck in
+  one thread (threads=0), which took 300 to 320 s a deck against 240 to 290 s in four, with the
+  same markers on the damaged ring. A deck that still crashes fails the check.
 - The merger case of the `prefetch` run relies on the first cycle after `rst_n` going to generator
   0, which the interface does not state, and on generator 1's edges having no clock to spare. A
   pipeline change of a clock or two could leave it passing without reaching the boundary case; its
