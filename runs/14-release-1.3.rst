@@ -142,5 +142,9 @@ Not run or not checked
 ----------------------
 
 Release 1.3 was built once. No clean-checkout rebuild and no ``--release`` run of it were made. The
-queued reset case runs outside the bclk limit, where alone it can happen. CI (``.ci/run`` on a clean
-clone of commit 0b014a0, empty HOME) passed in 17 minutes.
+queued reset case runs outside the bclk limit, where alone it can happen. CI failed on commit
+1e7933f: KLayout crashed (signal 11 in a worker thread) in a kit deck that the ring check ran with four
+threads on the damaged ring, so the check failed without its Cnt.b line. The ring check now runs each
+deck in one thread, and ``.ci/run`` on a clean clone of commit b9ff148 (empty HOME, CI=true, no
+standard input) passed in 19 minutes, the damaged ring caught with 82 Cnt.b markers. The ring figure
+above comes from run 22's decks at four threads.

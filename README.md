@@ -186,7 +186,7 @@ Weaknesses found and left as they are:
   slices fill squares, so fill near the pads is judged by sign-off alone.
 - KLayout 0.30.8 crashed once (signal 11 in a worker thread of its deep-mode local processor)
   while the ring check ran a kit deck with four threads in CI. The ring check now runs each deck in
-  one thread (threads=0), which took 300 to 320 s a deck against 240 to 290 s in four, with the
+  one thread (threads=0), which took 260 to 320 s a deck against 240 to 290 s in four, with the
   same markers on the damaged ring. A deck that still crashes fails the check.
 - The merger case of the `prefetch` run relies on the first cycle after `rst_n` going to generator
   0, which the interface does not state, and on generator 1's edges having no clock to spare. A
@@ -211,8 +211,10 @@ command:
 placement and scan stitching, `signoff run --early` on the stitched database in every mode, the
 floorplan and scan target check with its damaged inputs, the scan shift simulation, the four-state
 reset simulation, the project's own checks on damaged inputs, and the pad ring DRC on the placed
-design. It passed in 17 minutes on commit 0b014a0, from a clean clone with an empty HOME (later
-commits change documents, runs/ and the trim stage, which CI does not build).
+design. It passed in 19 minutes on commit b9ff148, from a clean clone with an empty HOME, CI=true
+and no standard input; both ring DRC runs there took 260 to 290 s a deck in one thread. CI on
+1e7933f had failed at the ring check's damaged input, where a kit deck crashed in KLayout at four
+threads.
 
 | Command | Does |
 |---|---|
