@@ -147,4 +147,5 @@ queued reset case runs outside the bclk limit, where alone it can happen. CI fai
 threads on the damaged ring, so the check failed without its Cnt.b line. The ring check now runs each
 deck in one thread, and ``.ci/run`` on a clean clone of commit b9ff148 (empty HOME, CI=true, no
 standard input) passed in 19 minutes, the damaged ring caught with 82 Cnt.b markers. The ring figure
-above comes from run 22's decks at four threads.
+above comes from run 22's decks at four threads; ``make check-ring-drc`` at commit 6bf06ce ran both
+decks in one thread on run 22's final GDS and gave the same result, no counted marker.

@@ -115,7 +115,7 @@ runs/14-release-1.3.rst.
 | Decap in row gaps of four sites or more | every gap | 0 of 19,595 gaps without decap | 0b014a0, run 22 (own check) |
 | Antennas | no net over the ratio | none (the first build of run 22 had one, 237.68 against 200) | 0b014a0, run 22 |
 | DRC and LVS of the merged GDS | clean | clean in 863 rules with the kit's extra rules and density (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | 0b014a0, run 22 |
-| DRC of the pad ring inside the pads (own check) | clean | no counted marker of the kit's main or maximal deck; noted: Pad.fR (1,043), Pad.kR (576) and Pad.d1R (4) at the kit's bond pad, metal1_pin_Offgrid (12) in the kit's clamp cells | 0b014a0, run 22 (`make check-ring-drc`) |
+| DRC of the pad ring inside the pads (own check) | clean | no counted marker of the kit's main or maximal deck; noted: Pad.fR (1,043), Pad.kR (576) and Pad.d1R (4) at the kit's bond pad, metal1_pin_Offgrid (12) in the kit's clamp cells | 0b014a0, run 22 (`make check-ring-drc`, four threads; same result in one thread at 6bf06ce) |
 | Coverage | 90% of lines and branches | 99.77% lines, 99.71% branches | 0b014a0, run 22 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 0b014a0, run 22 |
 | Faults planted by sign-off | each caught | 6 of 6 (three mends reversed, memory test clock gate held open, merger wrap compare, queued tclk reset dropped) | 0b014a0, run 22 |
