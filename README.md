@@ -186,8 +186,9 @@ Weaknesses found and left as they are:
   slices fill squares, so fill near the pads is judged by sign-off alone.
 - KLayout 0.30.8 crashed once (signal 11 in a worker thread of its deep-mode local processor)
   while the ring check ran a kit deck with four threads in CI. The ring check now runs each deck in
-  one thread (threads=0), which took 260 to 320 s a deck against 240 to 290 s in four, with the
-  same markers on the damaged ring. A deck that still crashes fails the check.
+  one thread (threads=0). A deck took 260 to 320 s on the placed and the damaged rings (240 to
+  290 s in four threads), with the same markers on the damaged ring, and up to 505 s on run 22's
+  final GDS. A deck that still crashes fails the check.
 - The merger case of the `prefetch` run relies on the first cycle after `rst_n` going to generator
   0, which the interface does not state, and on generator 1's edges having no clock to spare. A
   pipeline change of a clock or two could leave it passing without reaching the boundary case; its
