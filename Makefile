@@ -14,12 +14,13 @@ XSIM_RTL ?= rtl
 SPARES_IN_USE ?=
 RING_WORK = build/checks/ring_drc
 RING_GDS ?= $(RING_WORK)/placed/5_place.gds
+WIDE_GDS ?= $(RING_WORK)/placed/5_place.gds
 
 include flow/flow.mk
 
 .PHONY: ci bench function early check-floorplan check-floorplan-faults xsim check-bad-inputs \
         check-bad-models scan-shift scan-shift-faults check-spares spare-map port-slack half-clock-paths check-decap check-bclk-insertion check-current-density \
-        check-ring-drc signoff clean
+        check-ring-drc check-wide-spacing signoff clean
 
 # Function checks on the RTL: lock, design, testbench and mutants
 bench:
@@ -75,6 +76,10 @@ $(RING_WORK)/placed/5_place.gds: $(BEAS_BUILD)/5_place.odb
 check-ring-drc: $(RING_GDS)
 	scripts/check_ring_drc.sh $(RING_GDS) $(RING_WORK)/$(basename $(notdir $(RING_GDS)))
 
+# TopMetal2 wide-line spacing (TM2.bR) over the whole layout, measured without the deck's shielding
+check-wide-spacing: $(WIDE_GDS)
+	$(PYTHON_EXE) scripts/check_wide_spacing.py $(WIDE_GDS)
+
 # Targets that sign-off does not measure, on the final database
 check-spares: $(BEAS_BUILD)/6_final.odb
 	BEAS_SPARES_IN_USE="$(SPARES_IN_USE)" BEAS_CHECK_DB=$(BEAS_BUILD)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
@@ -110,8 +115,8 @@ half-clock-paths: $(BEAS_BUILD)/6_final.odb
 
 # Sign-off: every stage rebuilt to the GDS, the sign-off command, then the project's own checks
 # Each own check runs even when an earlier one fails, and the target fails if any of them did.
-OWN_CHECKS = check-floorplan scan-shift xsim check-spares check-decap check-bclk-insertion check-current-density check-ring-drc
-FINAL_SETTINGS = FLOORPLAN_DB=$(BEAS_BUILD)/6_final.odb SCAN_DB=$(BEAS_BUILD)/6_final.odb RING_GDS=$(BEAS_BUILD)/6_final.gds
+OWN_CHECKS = check-floorplan scan-shift xsim check-spares check-decap check-bclk-insertion check-current-density check-ring-drc check-wide-spacing
+FINAL_SETTINGS = FLOORPLAN_DB=$(BEAS_BUILD)/6_final.odb SCAN_DB=$(BEAS_BUILD)/6_final.odb RING_GDS=$(BEAS_BUILD)/6_final.gds WIDE_GDS=$(BEAS_BUILD)/6_final.gds
 
 signoff: $(BEAS_BUILD)/6_final.gds
 	failed=""; \
@@ -120,7 +125,7 @@ signoff: $(BEAS_BUILD)/6_final.gds
 	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # Continuous integration
-ci: function place early check-floorplan check-floorplan-faults scan-shift xsim check-bad-inputs check-ring-drc
+ci: function place early check-floorplan check-floorplan-faults scan-shift xsim check-bad-inputs check-ring-drc check-wide-spacing
 
 clean:
 	rm -rf build/beas_tg build/signoff build/check_floorplan_faults

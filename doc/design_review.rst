@@ -266,6 +266,36 @@ Release 1.3 moves pads of the ring apart, to close the fault below, which sign-o
        the placed design and in ``make signoff`` on the final GDS. ``make check-bad-inputs`` moves the
        north IOVDD pad against ``spi_sck`` and sees Cnt.b.
 
+Release 1.4
+-----------
+
+Release 1.4 moves the core ring's inner loop, to close the fault below, which sign-off's DRC does not
+show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V2
+     - major
+     - The core ring's two 10 um loops stood 2 um apart. On the north and south sides they are
+       TopMetal2, where the kit's recommended rule TM2.bR asks for 5 um beside a line wider than 5 um
+       over a parallel run of more than 50 um: one marker along each of those sides, at
+       (1199.76, 332.76) and (1199.76, 2063.76) um. The kit's deck measures the rule as a separation
+       between TopMetal2 and its own wide part, and in KLayout an edge of a wide line then shields
+       itself, so two wide lines give no marker and sign-off's drc passes.
+     - The loops stand 5 um apart, with the core offset cut from 4 to 1 um, so that the outer loop
+       and its joins to the supply pads keep their place.
+     - ``make check-wide-spacing``: TM2.bR with the kit's values over the whole layout, measured without
+       shielding, in CI on the placed design and in ``make signoff`` on the final GDS.
+       ``make check-bad-inputs`` moves the inner south loop back to 2 um and sees TM2.bR at
+       (1199.76, 332.76) um.
+
 Status of the covering tests
 ----------------------------
 

@@ -24,8 +24,8 @@ where 1760 um is the length of one pad row. The row holds 21 slots of 80 um (168
 fillers beside supply pads, and the remainder is split evenly between the two ends of the row.
 
 The inside edge of the ring lies 320 um from the die edge, which leaves an opening 1760 um square. The
-core is inset by a further 30 um to make room for the core power ring (two 10 um rails with their
-offset), and its edges are snapped to the standard-cell site (0.48 um by 3.78 um). The core runs from
+core is inset by a further 30 um to make room for the core power ring (two 10 um loops 5 um apart,
+1 um outside the core), and its edges are snapped to the standard-cell site (0.48 um by 3.78 um). The core runs from
 (349.92, 347.76) um to (2049.6, 2048.76) um, which is 1699.68 um by 1701 um, or 450 rows.
 
 No supply pad abuts another pad. Some of the kit's supply pads break the contact and top via spacing

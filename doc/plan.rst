@@ -493,7 +493,8 @@ Core side (2,400 - 2 x 320 - 2 x 30 um)            1,700 um
 The die is rounded up to 2.4 mm. The 80 um left on each side is closed with the kit's I/O fillers,
 because the pad ring's supplies connect by abutment. Of it, 50 um (west) or 60 um go to 10 um gaps
 beside the supply pads, because some of the kit's supply pads break Cnt.b and TV2.b where they abut
-another pad. A 30 um band inside the pads holds the core ring,
+another pad. A 30 um band inside the pads holds the core ring
+(two 10 um loops 5 um apart, the spacing that the kit's TM2.bR asks beside wide TopMetal2 lines),
 which leaves a core 1.7 mm square (2.89 mm²).
 
 Utilization

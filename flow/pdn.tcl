@@ -22,9 +22,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stop at the core edge. Joined to the side rings, they carried the ring's current into the first
 # strap in parallel with the straps themselves (73.6% of the Metal1 DC limit in run 11), because
 # the VDD stripes on TopMetal2 do not reach the outer side ring.
+# The ring's two 10 um loops stand 5 um apart: the kit's recommended rule TM2.bR asks for 5 um
+# beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um, and the north and
+# south sides of the ring are on TopMetal2. A core offset of 1 um keeps the outer loop where it was,
+# 1.76 um inside the pads on the south side, the narrowest of the four bands.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
-  -core_offsets 4.0 -connect_to_pads
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
+  -core_offsets 1.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring

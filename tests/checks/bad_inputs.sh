@@ -183,5 +183,14 @@ else
   missed=$((missed + 1))
 fi
 
+# Move the core ring's inner south loop to 2 um from the outer one and check the wide-line spacing
+if klayout -b -r tests/checks/ring_gap.py -rd input="$ring_gds" -rd output="$work/ring_gap.gds" > "$work/ring_gap_make.log" 2>&1; then
+  echo "bad_inputs: $(grep -m1 '^ring_gap:' "$work/ring_gap_make.log")"
+  expect_failure ring_gap "TM2.bR:" "${PYTHON_EXE:-python3}" scripts/check_wide_spacing.py "$work/ring_gap.gds"
+else
+  echo "bad_inputs: MISSED ring_gap (the damaged ring was not made: $(tail -n 1 "$work/ring_gap_make.log"))"
+  missed=$((missed + 1))
+fi
+
 echo "bad_inputs: $caught caught, $missed missed"
 test "$missed" -eq 0
