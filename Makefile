@@ -76,7 +76,7 @@ $(RING_WORK)/placed/5_place.gds: $(BEAS_BUILD)/5_place.odb
 check-ring-drc: $(RING_GDS)
 	scripts/check_ring_drc.sh $(RING_GDS) $(RING_WORK)/$(basename $(notdir $(RING_GDS)))
 
-# TopMetal2 wide-line spacing (TM2.bR) over the whole layout, measured without the deck's shielding
+# Wide-line spacing (M1.e/f, Mn.e/f, TM2.bR) over the whole layout, measured without the deck's shielding
 check-wide-spacing: $(WIDE_GDS)
 	$(PYTHON_EXE) scripts/check_wide_spacing.py $(WIDE_GDS)
 

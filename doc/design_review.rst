@@ -291,8 +291,10 @@ show.
        itself, so two wide lines give no marker and sign-off's drc passes.
      - The loops stand 5 um apart, with the core offset cut from 4 to 1 um, so that the outer loop
        and its joins to the supply pads keep their place.
-     - ``make check-wide-spacing``: TM2.bR with the kit's values over the whole layout, measured without
-       shielding, in CI on the placed design and in ``make signoff`` on the final GDS.
+     - ``make check-wide-spacing``: TM2.bR, and the kit's other wide-line rules that its deck measures
+       the same way (M1.e, M1.f, and Mn.e and Mn.f on Metal2 to Metal5), with the kit's values over the
+       whole layout and without shielding, in CI on the placed design and in ``make signoff`` on the
+       final GDS.
        ``make check-bad-inputs`` moves the inner south loop back to 2 um and sees TM2.bR at
        (1199.76, 332.76) um.
 
