@@ -301,7 +301,9 @@ record Release 1.2. Release 1.3 (run 22) moved pads by up to 30 um and changed s
 +0.066 ns at slow on ``vec_stall``, ``vec_data`` setup +6.62 ns and hold +0.72 ns at slow,
 ``ev*_data`` setup +2.40 ns and hold +2.46 ns at slow, ``bclk`` insertion 1.190 to 1.205 ns (1.381 ns
 from the pad), hold +0.061 ns at worst, power 104.65 mW and IR drop 1.395% (VDD) and 1.360% (VSS)
-(run record Release 1.3). Port slack is the worst over both channels in the functional mode, at the named
+(run record Release 1.3). Release 1.4 (run 23) moved the core ring's inner loop 3 um towards the
+core and gave the same port figures, with setup +0.065 ns at slow on ``vec_stall``, ``spi_mosi``
+hold +0.075 ns at fast and IR drop 1.420% (VDD) and 1.359% (VSS) (run record Release 1.4). Port slack is the worst over both channels in the functional mode, at the named
 corner, read by ``make port-slack`` from sign-off's timing tables.
 
 ================================================ ============================================== ================ =====

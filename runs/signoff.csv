@@ -15,7 +15,7 @@ beas_tg,max_delays_ns,7
 beas_tg,multicycles,3
 beas_tg,period_ns,7.272
 beas_tg,power_mw,104.649
-beas_tg,setup_slack_ns,0.065573
+beas_tg,setup_slack_ns,0.065411
 beas_tg,synth_cells,42034
 beas_tg,timed_endpoints,40332
 beas_tg,wire_length_um,2.5106e+06

@@ -8,52 +8,56 @@ timing clock, at about 31,000 cells.
 
 ![Layout, coloured by unit](runs/layout.png)
 
-The picture shows the final routed design of release 1.3 (run 22), with decap and fill left out:
+The picture shows the final routed design of release 1.4 (run 23; byte for byte equal to run 22's
+picture), with decap and fill left out:
 channel 1 in red (north), channel 0 in blue (south), the vector front end and SRAM registers in
 green, the control units in orange, the SRAMs in light grey and the pads in purple. Unnamed logic
 and repair buffers are dark grey. runs/place.png shows the placement of run 9.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 has release 1.2's RTL and a new pad ring. Some of the kit's supply pads break Cnt.b
-and TV2.b where they abut another pad, which sign-off does not see, since it reads the kit's pads
-as black boxes. Every supply pad now stands 10 um from each neighbouring pad, with an I/O filler
-between (doc/pinout.rst, Ring geometry), and the design is laid out again from the floorplan on.
-`make check-ring-drc` runs the kit's main and maximal decks, each in one thread, on the ring cut out
-of the GDS, in CI on the placed design and in `make signoff` on the final GDS. The bench has two new cases, each of
-which catches a one-line fault that passed every earlier run: the merger's choice between two heads
-across a multiple of 2048 clocks of the time base (run `prefetch`), and a `RESET_TCLK` written
-while a `RESET_BCLK` sequence runs (run `resets`, with bclk at 500 ns, since within the 34.1 MHz
-limit no frame can reach a running sequence). Both faults are sign-off `[[fault]]` entries.
+Release 1.4 has release 1.3's RTL, floorplan and pad ring, and a new core ring. Release 1.3's core
+ring had its two 10 um loops 2 um apart, which breaks the kit's recommended rule TM2.bR (5 um beside
+a TopMetal2 line wider than 5 um over a parallel run of more than 50 um) at two places, along the
+north and south sides (`beas_tg:drc:rule/TM2.bR` at (1199.76, 332.76) and (1199.76, 2063.76) um).
+Sign-off's drc passed it: the kit's deck measures the rule as a separation between TopMetal2 and its
+own wide part, and KLayout's shielding then hides a pair of wide lines (runs/15-release-1.4.rst, The
+fault). The loops now stand 5 um apart and 1 um outside the core, so the outer loop keeps its place
+(flow/pdn.tcl), and the design is laid out again from the power grid stage on. `make
+check-wide-spacing` measures TM2.bR and the kit's other wide-line rules built the same way (M1.e,
+M1.f, Mn.e and Mn.f on Metal2 to Metal5) without shielding, in CI on the placed design and in `make
+signoff` on the final GDS.
 
-Release 1.3 is signed off on run 22, at commit 0b014a0 beside the locked limits: `make -f
-flow/flow.mk gds` at 12 threads from the new floorplan, with the trim stage and those after it
-built a second time once the first build's sign-off had failed two items (an antenna ratio of
-237.68 on one scan-in net and one SRAM input 3 ps over its slew limit, runs/14-release-1.3.rst),
-then `signoff run signoff/beas_tg.toml --record` at 8 threads, which ended in SIGNOFF PASS
-(30 checks passed; frozen, rebuilt, levels and record not applicable), the kit's extra DRC
-rules included, and wrote runs/signoff.csv. Sign-off's faults check planted six faults (the three
-release 1.2 mends reversed, the memory test clock gate held open and the two new faults), and the
-bench caught all six. Every project check passed on the same database: the floorplan and scan
-check (four chains of 1,191 flops), the scan shift simulation through all four chains, the reset
-simulation, spares (462, 1.08%, farthest flop 139.1 um), decap in all 19,595 gaps, the bclk tree
-(1.190 to 1.205 ns at slow), current density (32.7%) and the pad ring DRC (no counted marker of
-either deck).
+Release 1.4 is signed off on run 23, at commit 87dc1ec beside the locked limits: `make -f
+flow/flow.mk gds` at 12 threads in a new build folder, whose every stage printed the same setup slack
+at slow as run 22's, then `signoff run signoff/beas_tg.toml --record` at 8 threads, which ended in SIGNOFF
+PASS (30 checks passed; frozen, rebuilt, levels and record not applicable), the kit's extra DRC
+rules included, and wrote runs/signoff.csv. Sign-off's faults check planted six faults and the bench
+caught all six. Every project check passed on the same database: the floorplan and scan check (four
+chains of 1,191 flops), the scan shift simulation through all four chains, the reset simulation,
+spares (462, 1.08%, farthest flop 139.1 um), decap in all 19,595 gaps, the bclk tree (1.190 to
+1.205 ns at slow), current density (32.7%), the pad ring DRC (no counted marker of either deck) and
+the wide-line spacing check (none of 11 rules broken).
 
 To rebuild, run `make signoff` in a clean checkout (add `SIGNOFF_FLAGS=--release` for the release
 bars). It runs every stage from synthesis to the GDS at 12 threads, sign-off with
 signoff/beas_tg.toml at 8 threads, and the project's own checks on the final database, in about
-three hours on this machine (run 22's layout took 110 minutes). Then `make views` writes the hand-off views, `make check-bad-models` shows their
+three hours on this machine (run 23's layout took two hours, sign-off 42 minutes and the own checks
+30). Then `make views` writes the hand-off views, `make check-bad-models` shows their
 read-back failing on damaged models, and `make spare-map` writes the spare-cell table
 (doc/spares.rst).
 
-Figures that moved from release 1.2: cell area from 659,607 to 658,535 um2 and power from 104.73 to
-104.65 mW. Setup at slow went from +0.048 to +0.066 ns (vec_stall, still the worst path) and the
-worst internal path from +0.069 to +0.146 ns, and hold from +0.050 to +0.061 ns (shift mode at
-fast, into the SPI shift register; func +0.073 ns on `spi_mosi`, whose pad moved). The cell count
-(33,051) and the first-edge latency (17.86 clocks) are unchanged.
+Figures that moved from release 1.3: setup at slow from +0.0656 to +0.0654 ns (vec_stall), hold in
+func at fast from +0.073 to +0.075 ns (`spi_mosi`) and the VDD IR drop from 1.395% to 1.420%. Area,
+cells, power, the worst hold (+0.061 ns), the internal setup (+0.146 ns) and every other port figure
+are unchanged.
 
 ## Earlier releases
+
+Release 1.3 (run 22, commit 0b014a0, README at commit 40530d9) kept every supply pad 10 um from its
+neighbours, since some of the kit's supply pads break Cnt.b and TV2.b where they abut a pad, added
+`make check-ring-drc`, and added two bench cases that catch one-line faults in the merger and the
+reset sequencer (runs/14-release-1.3.rst). Its core ring breaks TM2.bR at two places.
 
 Release 1.2 (runs 20 and 21, commits beeab8d and 47517f8, README at commit 292d618) mended three
 faults of release 1.1's RTL in tg_prefetch (three ready sets), tg_regs (TABLE_COMMAND only 1 or 2)
@@ -84,47 +88,53 @@ traced, but detailed route of it gave a byte-equal database with the same violat
 iteration, and the ECO, trim and final databases and the DEF are byte for byte equal. The GDS is
 equal in all 16,238,291 records apart from the date fields of its headers. Runs repeat only at the
 same thread count (BEAS_THREADS, 12 by default). That was release 1.2's layout. Release 1.3 (run 22) was
-built once, and no second build of it has been compared.
+built once. Run 23 (release 1.4) changed only the power grid's top metals and was built in a new build
+folder on a new machine; each stage from global route to the trim stage printed the same setup slack
+as run 22's (-0.186, -0.102 and +0.087 ns at slow), and hold at fast read 1 to 2 ps more from
+detailed route on. Its databases were not compared byte for byte with
+run 22's, which were not kept.
 
 ## Targets and results
 
-Figures come from run 22 (layout inputs of commit bcf546a, sign-off at commit 0b014a0), recorded in
-runs/14-release-1.3.rst.
+Figures come from run 23 (layout inputs and sign-off at commit 87dc1ec), recorded in
+runs/15-release-1.4.rst.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | 0b014a0, run 22 (sign-off bench) |
-| First-edge latency | at most 20 clocks | 17.86 at the worst of the testbench's four bclk phases at its one clock offset; 18.74 over all offsets by analysis (doc/plan.rst, Pipeline and latency) | 0b014a0, run 22 (sign-off bench) |
-| Periods of 2 clocks and more, vectors in the FIFO | no underrun until the FIFO runs dry | one underrun, at the end of each pattern: 16 held vectors at 2, 2.25 and 2.5 clocks, bursts of 30, 40 and 46 cycles of 2 clocks, a 12-clock cycle after 46 of 2.25, and 140 vectors at 2.75 clocks with full history queues (skips only) | 0b014a0, run 22 (bench run prefetch) |
-| Edges across the time base's 2048-clock boundary | every edge at its time | every edge on time, no LATE, across bit 11 rising and across the wrap | 0b014a0, run 22 (bench run prefetch) |
-| Cells (buffers and ties aside) | about 31,000 (ceiling 62,000) | 33,051 (sign-off's logic_cells); 42,034 synthesized with ABC's buffers, 4,780 registers | 0b014a0, run 22 |
-| Setup at slow, routed, func and mbist | met | +0.066 ns (vec_stall); +0.146 ns internal (A_DOUT[38] of u_ch0_offset_a into read data bit 38) | 0b014a0, run 22 |
-| Setup at typical and fast, and in shift | met | +1.436 ns typical, +2.159 ns fast; shift +2.091 ns slow (vec_stall) | 0b014a0, run 22 |
-| Half-clock paths at slow | met | +0.178 ns worst of 360 groups (func), +0.239 ns of 346 (mbist) | 0b014a0, run 22 (`make half-clock-paths`) |
-| Hold, routed, every mode at every corner | met | +0.061 ns worst (shift, fast, SPI shift register); func +0.073 ns fast (spi_mosi); removal +0.126 ns fast | 0b014a0, run 22 |
-| Flow report against sign-off, same database | within the record tolerance | equal to the picosecond (+0.066 ns setup at slow, +0.073 ns func hold at fast) | 0b014a0, run 22 |
-| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at every corner (+2.396 ns setup, +2.460 ns hold at slow, +2.315 ns hold at fast) | 0b014a0, run 22 (`make port-slack`) |
-| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.190 to 1.205 ns tree, 1.381 ns from the pad | 0b014a0, run 22 (own check) |
-| SRAM pins | Liberty slew and load | met at every pin (the trim stage buffers any SRAM input over 97% of its slew limit) | 0b014a0, run 22 |
-| Slew on standard-cell nets | Liberty limits | met at every pin | 0b014a0, run 22 |
-| Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | 0b014a0, run 22 |
-| Spares | about 1% of instances, every flop within 150 um | 1.08% (462 cells in 77 clusters), farthest flop 139.1 um | 0b014a0, run 22 (own check) |
-| Power on the workload | (measured for IR) | 104.65 mW | 0b014a0, run 22 |
-| Static IR drop at peak power | at most 1.6% | 1.395% VDD (16.7 mV), 1.360% VSS (16.3 mV) | 0b014a0, run 22 |
-| Current density at 125 C | under 70% of the LEF DC limits | 32.7% worst | 0b014a0, run 22 (own check) |
-| Decap in row gaps of four sites or more | every gap | 0 of 19,595 gaps without decap | 0b014a0, run 22 (own check) |
-| Antennas | no net over the ratio | none (the first build of run 22 had one, 237.68 against 200) | 0b014a0, run 22 |
-| DRC and LVS of the merged GDS | clean | clean in 863 rules with the kit's extra rules and density (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | 0b014a0, run 22 |
-| DRC of the pad ring inside the pads (own check) | clean | no counted marker of the kit's main or maximal deck; noted: Pad.fR (1,043), Pad.kR (576) and Pad.d1R (4) at the kit's bond pad, metal1_pin_Offgrid (12) in the kit's clamp cells | 0b014a0, run 22 (`make check-ring-drc`, four threads; same result in one thread at 6bf06ce) |
-| Coverage | 90% of lines and branches | 99.77% lines, 99.71% branches | 0b014a0, run 22 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 0b014a0, run 22 |
-| Faults planted by sign-off | each caught | 6 of 6 (three mends reversed, memory test clock gate held open, merger wrap compare, queued tclk reset dropped) | 0b014a0, run 22 |
-| Hand-off views | hold through the models not optimistic | an early and a late Liberty model per corner, each read back against the netlist; 16 views written and read back (PASS), five damaged models caught by `make check-bad-models` | 0b014a0, run 22 (`make views`) |
+| Vector rate, sustained workload | at least 50 vectors/us | 50.005 | 87dc1ec, run 23 (sign-off bench) |
+| First-edge latency | at most 20 clocks | 17.86 at the worst of the testbench's four bclk phases at its one clock offset; 18.74 over all offsets by analysis (doc/plan.rst, Pipeline and latency) | 87dc1ec, run 23 (sign-off bench) |
+| Periods of 2 clocks and more, vectors in the FIFO | no underrun until the FIFO runs dry | one underrun, at the end of each pattern: 16 held vectors at 2, 2.25 and 2.5 clocks, bursts of 30, 40 and 46 cycles of 2 clocks, a 12-clock cycle after 46 of 2.25, and 140 vectors at 2.75 clocks with full history queues (skips only) | 87dc1ec, run 23 (bench run prefetch) |
+| Edges across the time base's 2048-clock boundary | every edge at its time | every edge on time, no LATE, across bit 11 rising and across the wrap | 87dc1ec, run 23 (bench run prefetch) |
+| Cells (buffers and ties aside) | about 31,000 (ceiling 62,000) | 33,051 (sign-off's logic_cells); 42,034 synthesized with ABC's buffers, 4,780 registers | 87dc1ec, run 23 |
+| Setup at slow, routed, func and mbist | met | +0.065 ns (vec_stall); +0.146 ns internal (A_DOUT[38] of u_ch0_offset_a into read data bit 38) | 87dc1ec, run 23 |
+| Setup at typical and fast, and in shift | met | +1.436 ns typical, +2.159 ns fast; shift +2.091 ns slow (vec_stall) | 87dc1ec, run 23 |
+| Half-clock paths at slow | met | +0.178 ns worst of 360 groups (func), +0.239 ns of 346 (mbist) | 87dc1ec, run 23 (`make half-clock-paths`) |
+| Hold, routed, every mode at every corner | met | +0.061 ns worst (shift, fast, SPI shift register); func +0.075 ns fast (spi_mosi); removal +0.126 ns fast | 87dc1ec, run 23 |
+| Flow report against sign-off, same database | within the record tolerance | equal to the picosecond (+0.065 ns setup at slow, +0.075 ns func hold at fast) | 87dc1ec, run 23 |
+| Event bus against its forwarded clock | 6.5 ns setup, 1.0 ns hold | met in func and mbist at every corner (+2.396 ns setup, +2.460 ns hold at slow, +2.315 ns hold at fast) | 87dc1ec, run 23 (`make port-slack`) |
+| Board-clock insertion at the 14 west port registers | 1.1 to 1.7 ns at slow, at most 3.5 ns from the pad | 1.190 to 1.205 ns tree, 1.381 ns from the pad | 87dc1ec, run 23 (own check) |
+| SRAM pins | Liberty slew and load | met at every pin (the trim stage buffers any SRAM input over 97% of its slew limit) | 87dc1ec, run 23 |
+| Slew on standard-cell nets | Liberty limits | met at every pin | 87dc1ec, run 23 |
+| Die and core | square, set by the ring; die at most 5,760,000 um2 | 2.4 mm die (5,760,000 um2), 1.70 mm core | 87dc1ec, run 23 |
+| Spares | about 1% of instances, every flop within 150 um | 1.08% (462 cells in 77 clusters), farthest flop 139.1 um | 87dc1ec, run 23 (own check) |
+| Power on the workload | (measured for IR) | 104.65 mW | 87dc1ec, run 23 |
+| Static IR drop at peak power | at most 1.6% | 1.420% VDD (17.0 mV), 1.359% VSS (16.3 mV) | 87dc1ec, run 23 |
+| Current density at 125 C | under 70% of the LEF DC limits | 32.7% worst | 87dc1ec, run 23 (own check) |
+| Decap in row gaps of four sites or more | every gap | 0 of 19,595 gaps without decap | 87dc1ec, run 23 (own check) |
+| Antennas | no net over the ratio | none | 87dc1ec, run 23 |
+| DRC and LVS of the merged GDS | clean | clean in 863 rules with the kit's extra rules and density (1,043 Pad.fR markers inside the kit's pad cells, not counted); LVS clean (25 of 25) | 87dc1ec, run 23 |
+| DRC of the pad ring inside the pads (own check) | clean | no counted marker of the kit's main or maximal deck; noted: Pad.fR (1,043), Pad.kR (576) and Pad.d1R (4) at the kit's bond pad, metal1_pin_Offgrid (12) in the kit's clamp cells | 87dc1ec, run 23 (`make check-ring-drc`) |
+| Wide-line spacing over the whole GDS (own check) | TM2.bR, M1.e, M1.f, Mn.e, Mn.f of the kit, also where its deck does not show them | none of 11 rules broken (run 22's GDS broke TM2.bR at 2 places) | 87dc1ec, run 23 (`make check-wide-spacing`) |
+| Coverage | 90% of lines and branches | 99.77% lines, 99.71% branches | 87dc1ec, run 23 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 87dc1ec, run 23 |
+| Faults planted by sign-off | each caught | 6 of 6 (three mends reversed, memory test clock gate held open, merger wrap compare, queued tclk reset dropped) | 87dc1ec, run 23 |
+| Hand-off views | hold through the models not optimistic | an early and a late Liberty model per corner, each read back against the netlist; 16 views written and read back (PASS), five damaged models caught by `make check-bad-models` | 87dc1ec, run 23 (`make views`) |
 
 ## What is closed and what is open
 
-Closed: release 1.3, signed off on run 22 with every project check passing, and releases 1.2,
-1.1 and 1.0 before it (runs 20 and 21, 18, 15). Also closed:
+Closed: release 1.4, signed off on run 23 with every project check passing, and releases 1.3,
+1.2, 1.1 and 1.0 before it (runs 22, 20 and 21, 18, 15); release 1.3's GDS breaks TM2.bR, which
+its sign-off did not show. Also closed:
 the specification and its three reviews, the RTL of every unit, the testbench with its model (all
 twelve runs pass), the constraints of the three modes, the flow from synthesis to the GDS with a
 routed ECO stage and a trim stage, scan stitching with its shift simulation, and the project's own
@@ -189,6 +199,13 @@ Weaknesses found and left as they are:
   one thread (threads=0). A deck took 260 to 320 s on the placed and the damaged rings (240 to
   290 s in four threads), with the same markers on the damaged ring, and up to 505 s on run 22's
   final GDS. A deck that still crashes fails the check.
+- The kit's deck measures its wide-line spacing rules (M1.e, M1.f, Mn.e and Mn.f on Metal2 to
+  Metal5, and the recommended TM2.bR) as a separation between a metal and its own wide part, and
+  KLayout's default shielding then hides two wide lines too close together; a narrow line beside a
+  wide one is still found. Sign-off's drc runs that deck, so it passed release 1.3's two TM2.bR
+  places. `make check-wide-spacing` stands in for these eleven rules, with the kit's values and
+  without shielding. No signoff/pending row is kept, for the same reason as for the ring check.
+  Other rules of the deck that pair a layer with a part of itself were not examined.
 - The merger case of the `prefetch` run relies on the first cycle after `rst_n` going to generator
   0, which the interface does not state, and on generator 1's edges having no clock to spare. A
   pipeline change of a clock or two could leave it passing without reaching the boundary case; its
@@ -197,9 +214,9 @@ Weaknesses found and left as they are:
   resets, because within the limit no SPI frame can reach a running sequence (two CTRL writes land
   at least about 1.3 us apart, a sequence lasts at most about 0.29 us). Within the limit the fault
   that drops such a start shows at no port.
-- Release 1.3 is signed off by a plain run with `--record` (run 22), which includes the kit's extra
-  DRC rules. No `--release` run of release 1.3 was made; such a run of over 10,000 cells leaves the
-  extra rules out.
+- Release 1.4 is signed off by a plain run with `--record` (run 23), which includes the kit's extra
+  DRC rules. No `--release` run of release 1.4 (or 1.3) was made; such a run of over 10,000 cells
+  leaves the extra rules out.
 
 ## Using the repository
 
@@ -211,11 +228,11 @@ command:
 `make ci` runs the function checks (lock, design, testbench, coverage and mutants), the flow through
 placement and scan stitching, `signoff run --early` on the stitched database in every mode, the
 floorplan and scan target check with its damaged inputs, the scan shift simulation, the four-state
-reset simulation, the project's own checks on damaged inputs, and the pad ring DRC on the placed
-design. It passed in 19 minutes on commit b9ff148, from a clean clone with an empty HOME, CI=true
-and no standard input; both ring DRC runs there took 260 to 290 s a deck in one thread. CI on
-1e7933f had failed at the ring check's damaged input, where a kit deck crashed in KLayout at four
-threads.
+reset simulation, the project's own checks on damaged inputs (14), the pad ring DRC and the
+wide-line spacing check on the placed design. It passed in 23 minutes on commit 87dc1ec, from a
+clean clone with an empty HOME, CI=true and no standard input. CI on 1e7933f had failed at the ring
+check's damaged input, where a kit deck crashed in KLayout at four threads; the ring decks now run
+in one thread.
 
 | Command | Does |
 |---|---|
@@ -226,6 +243,7 @@ threads.
 | `make check-floorplan` | the floorplan and scan target check |
 | `make scan-shift` | the scan shift simulation through all four chains |
 | `make check-ring-drc` | the kit's main and maximal DRC decks on the pad ring cut from a GDS (RING_GDS, by default one streamed from the placed database) |
+| `make check-wide-spacing` | the kit's wide-line spacing rules (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) without shielding on a whole GDS (WIDE_GDS, by default the one streamed from the placed database) |
 | `make signoff` | every stage to the GDS, the full sign-off run with signoff/beas_tg.toml, then each of the project's own checks on the final database |
 | `make views` | the hand-off views of the final database into build/beas_tg/views (or BEAS_BUILD's views), each read back in the tool that uses it: the merged GDS, the netlist with and without supply pins, the abstract LEF, an early and a late Liberty model at slow, typical and fast (each within 5 ps of the netlist's earliest or latest delays and its hold or setup slack), sign-off's SPEF of each corner (one extraction rule file, so they differ only in their capacitance scale) and sign-off's SDC of each mode. `make check-bad-models` then shows the model check failing on damaged models |
 | `make spare-map` | doc/spares.rst, the spare-cell clusters of the final database |
