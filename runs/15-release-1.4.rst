@@ -121,9 +121,22 @@ CI
 passed in 23 minutes, alone on the machine: 14 of 14 damaged inputs caught, the new one
 with TM2.bR at (1199.76, 332.76), the ring DRC and the wide-line check passing on the placed design.
 
+Release run
+-----------
+
+``signoff run signoff/beas_tg.toml --release -j 8`` on the same database at commit 3ee108d (which
+changed only documents and runs/signoff.csv since 87dc1ec) ended in SIGNOFF PASS in 26 minutes::
+
+    PASS  drc          3 of 3 items passed, 1224 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS beas_tg: 31 passed; not applicable: frozen, rebuilt, levels
+
+As a release of over 10,000 cells it left the kit's extra DRC rules out (printed as a note); the
+``--record`` run above included them.
+
 Not run or not checked
 ----------------------
 
-No ``--release`` run of release 1.4 was made, and its databases were not compared byte for byte
-with run 22's; the equal stage figures are what was compared. The wide-line check judges the kit's
+Release 1.4's databases were not compared byte for byte with run 22's; the equal stage figures are
+what was compared. The wide-line check judges the kit's
 own cells along with the rest, flattened, and found nothing in them either.

@@ -33,4 +33,4 @@ removed. Hold, overflow and DRC are judged from the clock tree on and are blank 
    20, beeab8d, "release 1.2: three ready sets in the prefetch, TABLE_COMMAND only 1 or 2, the overflow receiver on rst_n alone; laid out again from synthesis at 12 threads, sign-off with --record: SIGNOFF PASS, every own check passing, views built", "routed, ECO, trim, GDS", +0.048, +0.069, 0.00, "met in every mode", 0, "0 router markers; DRC clean with the extra rules", "659,607 um2 cells, 5.76 mm2 die", "33,051 logic cells", "`release 1.2 <13-release-1.2.rst>`_"
    21, 47517f8, "release 1.2 hand-off: clean checkout of beeab8d, layout rebuilt byte for byte equal to run 20, make signoff with --release: SIGNOFF PASS (31 checks), every own check passing", "routed, ECO, trim, GDS", +0.048, +0.069, 0.00, "met in every mode", 0, "0 router markers; DRC clean", "659,607 um2 cells, 5.76 mm2 die", "33,051 logic cells", "`release 1.2 <13-release-1.2.rst>`_"
    22, 0b014a0, "release 1.3: every supply pad 10 um from its neighbours, pad ring DRC check, two bench cases; laid out again from the floorplan, trim stage built twice (antenna and SRAM slew), sign-off with --record: SIGNOFF PASS, every own check passing, views built", "routed, ECO, trim, GDS", +0.066, +0.146, 0.00, "met in every mode", 0, "0 router markers; sign-off DRC clean with the extra rules, but TM2.bR broken at 2 places that its deck does not show; ring clean", "658,535 um2 cells, 5.76 mm2 die", "33,051 logic cells", "`release 1.3 <14-release-1.3.rst>`_"
-   23, 87dc1ec, "release 1.4: core ring loops 5 um apart (TM2.bR), wide-line spacing check; laid out again from the power grid in a new build folder, same stage slacks as run 22, sign-off with --record: SIGNOFF PASS, every own check passing", "routed, ECO, trim, GDS", +0.065, +0.146, 0.00, "met in every mode", 0, "0 router markers; DRC clean with the extra rules; ring clean; no wide-line spacing place", "658,535 um2 cells, 5.76 mm2 die", "33,051 logic cells", "`release 1.4 <15-release-1.4.rst>`_"
+   23, 87dc1ec, "release 1.4: core ring loops 5 um apart (TM2.bR), wide-line spacing check; laid out again from the power grid in a new build folder, same stage slacks as run 22, sign-off with --record: SIGNOFF PASS, every own check passing; --release at 3ee108d: SIGNOFF PASS (31 checks)", "routed, ECO, trim, GDS", +0.065, +0.146, 0.00, "met in every mode", 0, "0 router markers; DRC clean with the extra rules; ring clean; no wide-line spacing place", "658,535 um2 cells, 5.76 mm2 die", "33,051 logic cells", "`release 1.4 <15-release-1.4.rst>`_"

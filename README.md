@@ -33,7 +33,9 @@ flow/flow.mk gds` at 12 threads in a new build folder, whose every stage printed
 at slow as run 22's, then `signoff run signoff/beas_tg.toml --record` at 8 threads, which ended in SIGNOFF
 PASS (30 checks passed; frozen, rebuilt, levels and record not applicable), the kit's extra DRC
 rules included, and wrote runs/signoff.csv. Sign-off's faults check planted six faults and the bench
-caught all six. Every project check passed on the same database: the floorplan and scan check (four
+caught all six. `signoff run --release` on the same database at commit 3ee108d also ended in
+SIGNOFF PASS (31 checks passed, the record's 22 figures among them; the extra DRC rules left out, as
+a release of over 10,000 cells does). Every project check passed on the same database: the floorplan and scan check (four
 chains of 1,191 flops), the scan shift simulation through all four chains, the reset simulation,
 spares (462, 1.08%, farthest flop 139.1 um), decap in all 19,595 gaps, the bclk tree (1.190 to
 1.205 ns at slow), current density (32.7%), the pad ring DRC (no counted marker of either deck) and
@@ -215,8 +217,9 @@ Weaknesses found and left as they are:
   at least about 1.3 us apart, a sequence lasts at most about 0.29 us). Within the limit the fault
   that drops such a start shows at no port.
 - Release 1.4 is signed off by a plain run with `--record` (run 23), which includes the kit's extra
-  DRC rules. No `--release` run of release 1.4 (or 1.3) was made; such a run of over 10,000 cells
-  leaves the extra rules out.
+  DRC rules, and by `signoff run --release` on the same database at commit 3ee108d (SIGNOFF PASS,
+  31 checks, the recorded figures compared), which as a release of over 10,000 cells leaves the
+  extra rules out. No `--release` run of release 1.3 was made.
 
 ## Using the repository
 
