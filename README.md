@@ -16,17 +16,15 @@ and repair buffers are dark grey. runs/place.png shows the placement of run 9.
 
 ## Release 1.4
 
-Release 1.4 has release 1.3's RTL, floorplan and pad ring, and a new core ring. Release 1.3's core
-ring had its two 10 um loops 2 um apart, which breaks the kit's recommended rule TM2.bR (5 um beside
-a TopMetal2 line wider than 5 um over a parallel run of more than 50 um) at two places, along the
-north and south sides (`beas_tg:drc:rule/TM2.bR` at (1199.76, 332.76) and (1199.76, 2063.76) um).
-Sign-off's drc passed it: the kit's deck measures the rule as a separation between TopMetal2 and its
-own wide part, and KLayout's shielding then hides a pair of wide lines (runs/15-release-1.4.rst, The
-fault). The loops now stand 5 um apart and 1 um outside the core, so the outer loop keeps its place
-(flow/pdn.tcl), and the design is laid out again from the power grid stage on. `make
-check-wide-spacing` measures TM2.bR and the kit's other wide-line rules built the same way (M1.e,
-M1.f, Mn.e and Mn.f on Metal2 to Metal5) without shielding, in CI on the placed design and in `make
-signoff` on the final GDS.
+Release 1.4 has release 1.3's RTL, floorplan and pad ring. The core ring's two 10 um loops stand
+5 um apart and 1 um outside the core (flow/pdn.tcl), as the kit's recommended rule TM2.bR asks
+beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um, and the design is
+laid out again from the power grid stage on. Release 1.3's loops stood 2 um apart and break TM2.bR
+at two places (`beas_tg:drc:rule/TM2.bR` at (1199.76, 332.76) and (1199.76, 2063.76) um), which
+sign-off's drc does not show: its deck hides a pair of wide lines (see the weaknesses below, and
+runs/15-release-1.4.rst). `make check-wide-spacing` measures TM2.bR and the kit's other wide-line
+rules built the same way (M1.e, M1.f, Mn.e and Mn.f on Metal2 to Metal5) without that blind spot,
+in CI on the placed design and in `make signoff` on the final GDS.
 
 Release 1.4 is signed off on run 23, at commit 87dc1ec beside the locked limits: `make -f
 flow/flow.mk gds` at 12 threads in a new build folder, whose every stage printed the same setup slack
